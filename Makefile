@@ -12,6 +12,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -threads 8 -exit -no_init
 YOSYS := yosys -q
 PYTHON := python3
+PYTHON_EXE ?= python3
 
 # The design file lists the RTL. The SRAM models there are for simulation only.
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("sram/")))' designs/$(LEVEL).json)
@@ -19,7 +20,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(f for f in j
 KIT := flow/asap7.tcl flow/$(LEVEL).cfg.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn place image pins ci model signoff clean FORCE
+.PHONY: synth floorplan scan pdn place cts hold route final gds image pins ci model signoff clean FORCE
 .PHONY: xcheck scan-rules shift-sim
 
 synth: $(OUT)/synth.v
@@ -27,6 +28,11 @@ floorplan: $(OUT)/floorplan.odb
 scan: $(OUT)/scan.odb
 pdn: $(OUT)/pdn.odb
 place: $(OUT)/place.odb
+cts: $(OUT)/cts.odb
+hold: $(OUT)/hold.odb
+route: $(OUT)/route.odb
+final: $(OUT)/final.odb
+gds: $(OUT)/final.gds
 image: $(OUT)/place.png
 
 # Each stage reruns only when the content of its inputs changes. A stage's
@@ -61,6 +67,32 @@ $(OUT)/place.inputs: $(OUT)/pdn.odb FORCE
 	$(call inputs,$(OUT)/pdn.odb flow/place.tcl flow/scan_stitch.tcl sdc/$(LEVEL).func.sdc $(KIT))
 $(OUT)/place.odb: $(OUT)/place.inputs
 	$(OPENROAD) flow/place.tcl > $(OUT)/place.log 2>&1 || (tail -20 $(OUT)/place.log; exit 1)
+
+$(OUT)/cts.inputs: $(OUT)/place.odb FORCE
+	$(call inputs,$(OUT)/place.odb flow/cts.tcl flow/corners.tcl flow/$(LEVEL).route.cfg.tcl sdc/$(LEVEL).func.sdc $(KIT))
+$(OUT)/cts.odb: $(OUT)/cts.inputs
+	$(OPENROAD) flow/cts.tcl > $(OUT)/cts.log 2>&1 || (tail -20 $(OUT)/cts.log; exit 1)
+
+ROUTE_KIT := flow/corners.tcl flow/$(LEVEL).route.cfg.tcl $(KIT)
+
+$(OUT)/hold.inputs: $(OUT)/cts.odb FORCE
+	$(call inputs,$(OUT)/cts.odb flow/hold.tcl sdc/$(LEVEL).shift.sdc $(ROUTE_KIT))
+$(OUT)/hold.odb: $(OUT)/hold.inputs
+	$(OPENROAD) flow/hold.tcl > $(OUT)/hold.log 2>&1 || (tail -20 $(OUT)/hold.log; exit 1)
+
+$(OUT)/route.inputs: $(OUT)/hold.odb FORCE
+	$(call inputs,$(OUT)/hold.odb flow/route.tcl sdc/$(LEVEL).func.sdc $(ROUTE_KIT))
+$(OUT)/route.odb: $(OUT)/route.inputs
+	$(OPENROAD) flow/route.tcl > $(OUT)/route.log 2>&1 || (tail -20 $(OUT)/route.log; exit 1)
+
+# The final database comes with its netlist, DEF and parasitics
+$(OUT)/final.inputs: $(OUT)/route.odb FORCE
+	$(call inputs,$(OUT)/route.odb flow/finish.tcl sdc/$(LEVEL).func.sdc $(ROUTE_KIT))
+$(OUT)/final.odb: $(OUT)/final.inputs
+	$(OPENROAD) flow/finish.tcl > $(OUT)/finish.log 2>&1 || (tail -20 $(OUT)/finish.log; exit 1)
+
+$(OUT)/final.gds: $(OUT)/final.odb scripts/def2gds.py
+	$(PYTHON_EXE) scripts/def2gds.py $(OUT)/final.def $@ --empty fake $(GDS_ARGS) > $(OUT)/gds.log 2>&1 || (tail -20 $(OUT)/gds.log; exit 1)
 
 $(OUT)/place.png: $(OUT)/place.odb scripts/layout_image.py
 	$(PYTHON) scripts/layout_image.py $(OUT)/place_boxes.txt $@

@@ -1,4 +1,4 @@
-# Channel abstract: the LEF, or the Liberty of one corner, from the channel's placed database
+# Channel abstract: the LEF, or the Liberty of one corner, from one of the channel's databases
 source flow/mee_channel.cfg.tcl
 source flow/asap7.tcl
 set out_dir $::env(OUT_DIR)
@@ -19,7 +19,11 @@ if {$view eq "lef"} {
 # clock-to-output and hide hold misses at the top.
 read_libs $view $vt_list
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {[file exists $::env(CHANNEL_SPEF)]} {
+    read_spef $::env(CHANNEL_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # Clocks
 # These are the channel's clocks with no driving cell, derate, uncertainty or

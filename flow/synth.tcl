@@ -54,9 +54,10 @@ synth -top $design -nordff -flatten -run coarse:fine
 synth -top $design -nordff -run fine: -noabc
 opt -purge
 
-# Clock gates
-# The ICG's test enable is tied low here. The scan step connects it to scan_en.
-clockgate -pos ICGx1_ASAP7_75t_$primary_vt ENA:CLK:GCLK -tie_lo SE -min_net_size 8
+# Registers with an enable keep a feedback mux rather than a clock gate. The
+# tree builder balanced the subtrees under about 140 inferred gates only to
+# within 80 ps at SS, which cost thousands of hold buffers and the gates'
+# own enable timing.
 
 # Registers keep the names of the nets that they drive
 yosys rename -wire {t:$_*DFF*}

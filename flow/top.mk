@@ -10,13 +10,15 @@ TOP_OPENROAD := openroad -threads 4 -exit -no_init
 TOP_KIT := flow/asap7.tcl flow/mee_top.cfg.tcl
 TOP_ENV := LEVEL=mee_top OUT_DIR=$(TOP_OUT) CHANNEL_DIR=$(CHANNEL_OUT)
 
-# The channel stage that the abstract is taken from
-ABSTRACT_SOURCE ?= place
+# The channel stage that the abstract is taken from. The final database
+# comes with its extracted parasitics; earlier stages are estimated.
+ABSTRACT_SOURCE ?= final
 CHANNEL_DB := $(CHANNEL_OUT)/$(ABSTRACT_SOURCE).odb
+CHANNEL_SPEF := $(CHANNEL_OUT)/$(ABSTRACT_SOURCE).spef
 CHANNEL_VIEWS := $(CHANNEL_OUT)/mee_channel.lef $(foreach corner,SS TT FF,$(CHANNEL_OUT)/mee_channel_$(corner).lib)
-ABSTRACT_ENV := LEVEL=mee_channel OUT_DIR=$(CHANNEL_OUT) CHANNEL_DB=$(CHANNEL_DB)
+ABSTRACT_ENV := LEVEL=mee_channel OUT_DIR=$(CHANNEL_OUT) CHANNEL_DB=$(CHANNEL_DB) CHANNEL_SPEF=$(CHANNEL_SPEF)
 
-.PHONY: abstract top-synth top-floorplan top-scan top-pdn top-place top-image bumps
+.PHONY: abstract top-synth top-floorplan top-scan top-pdn top-place top-cts top-hold top-route top-final top-gds top-image bumps
 
 abstract: $(CHANNEL_VIEWS)
 top-synth:
@@ -25,13 +27,18 @@ top-floorplan: $(TOP_OUT)/floorplan.odb
 top-scan: $(TOP_OUT)/scan.odb
 top-pdn: $(TOP_OUT)/pdn.odb
 top-place: $(TOP_OUT)/place.odb
+top-cts: $(TOP_OUT)/cts.odb
+top-hold: $(TOP_OUT)/hold.odb
+top-route: $(TOP_OUT)/route.odb
+top-final: $(TOP_OUT)/final.odb
+top-gds: $(TOP_OUT)/final.gds
 top-image: $(TOP_OUT)/place.png
 
 # Channel abstract
 # Each view is written in an OpenROAD session of its own.
 $(CHANNEL_OUT)/abstract.inputs: FORCE
 	$(MAKE) $(ABSTRACT_SOURCE) LEVEL=mee_channel
-	$(call inputs,$(CHANNEL_DB) flow/channel_abstract.tcl flow/asap7.tcl flow/mee_channel.cfg.tcl)
+	$(call inputs,$(CHANNEL_DB) $$(ls $(CHANNEL_SPEF) 2>/dev/null) flow/channel_abstract.tcl flow/asap7.tcl flow/mee_channel.cfg.tcl)
 $(CHANNEL_OUT)/mee_channel.lef: $(CHANNEL_OUT)/abstract.inputs
 	$(ABSTRACT_ENV) VIEW=lef $(TOP_OPENROAD) flow/channel_abstract.tcl > $(CHANNEL_OUT)/abstract_lef.log 2>&1 || (tail -20 $(CHANNEL_OUT)/abstract_lef.log; exit 1)
 $(CHANNEL_OUT)/mee_channel_%.lib: $(CHANNEL_OUT)/abstract.inputs
@@ -58,6 +65,33 @@ $(TOP_OUT)/place.inputs: $(TOP_OUT)/pdn.odb FORCE
 	$(call inputs,$(TOP_OUT)/pdn.odb $(CHANNEL_OUT)/mee_channel_SS.lib flow/top_place.tcl flow/scan_stitch.tcl sdc/mee_top.func.sdc $(TOP_KIT))
 $(TOP_OUT)/place.odb: $(TOP_OUT)/place.inputs
 	$(TOP_ENV) $(TOP_OPENROAD) flow/top_place.tcl > $(TOP_OUT)/place.log 2>&1 || (tail -20 $(TOP_OUT)/place.log; exit 1)
+
+# Clock tree, shift hold, routing and finishing, with the stage scripts of the channel
+TOP_ROUTE_KIT := flow/corners.tcl flow/mee_top.route.cfg.tcl $(TOP_KIT) $(foreach corner,SS FF,$(CHANNEL_OUT)/mee_channel_$(corner).lib)
+
+$(TOP_OUT)/cts.inputs: $(TOP_OUT)/place.odb FORCE
+	$(call inputs,$(TOP_OUT)/place.odb flow/cts.tcl sdc/mee_top.func.sdc $(TOP_ROUTE_KIT))
+$(TOP_OUT)/cts.odb: $(TOP_OUT)/cts.inputs
+	$(TOP_ENV) $(TOP_OPENROAD) flow/cts.tcl > $(TOP_OUT)/cts.log 2>&1 || (tail -20 $(TOP_OUT)/cts.log; exit 1)
+
+$(TOP_OUT)/hold.inputs: $(TOP_OUT)/cts.odb FORCE
+	$(call inputs,$(TOP_OUT)/cts.odb flow/hold.tcl sdc/mee_top.shift.sdc $(TOP_ROUTE_KIT))
+$(TOP_OUT)/hold.odb: $(TOP_OUT)/hold.inputs
+	$(TOP_ENV) $(TOP_OPENROAD) flow/hold.tcl > $(TOP_OUT)/hold.log 2>&1 || (tail -20 $(TOP_OUT)/hold.log; exit 1)
+
+$(TOP_OUT)/route.inputs: $(TOP_OUT)/hold.odb FORCE
+	$(call inputs,$(TOP_OUT)/hold.odb flow/route.tcl sdc/mee_top.func.sdc $(TOP_ROUTE_KIT))
+$(TOP_OUT)/route.odb: $(TOP_OUT)/route.inputs
+	$(TOP_ENV) $(TOP_OPENROAD) flow/route.tcl > $(TOP_OUT)/route.log 2>&1 || (tail -20 $(TOP_OUT)/route.log; exit 1)
+
+$(TOP_OUT)/final.inputs: $(TOP_OUT)/route.odb FORCE
+	$(call inputs,$(TOP_OUT)/route.odb flow/finish.tcl sdc/mee_top.func.sdc $(TOP_ROUTE_KIT))
+$(TOP_OUT)/final.odb: $(TOP_OUT)/final.inputs
+	$(TOP_ENV) $(TOP_OPENROAD) flow/finish.tcl > $(TOP_OUT)/finish.log 2>&1 || (tail -20 $(TOP_OUT)/finish.log; exit 1)
+
+# The channel's own layout goes into the top's
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(CHANNEL_OUT)/final.gds scripts/def2gds.py
+	$(PYTHON_EXE) scripts/def2gds.py $(TOP_OUT)/final.def $@ --empty fake --lef $(CHANNEL_OUT)/mee_channel.lef --gds $(CHANNEL_OUT)/final.gds > $(TOP_OUT)/gds.log 2>&1 || (tail -20 $(TOP_OUT)/gds.log; exit 1)
 
 # The die is about twenty times as wide as it is high
 $(TOP_OUT)/place.png: $(TOP_OUT)/place.odb scripts/layout_image.py

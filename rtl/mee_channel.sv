@@ -347,11 +347,17 @@ module mee_channel (
 
     assign all_idle = counter_idle & pad_idle & read_idle & write_idle;
 
+    // A request taken in this cycle is not yet in the busy flags, and a key
+    // load must not start behind it
+    logic request_accept;
+
+    assign request_accept = req_valid & req_ready;
+
     always_ff @(posedge clk_group[0]) begin
         if (core_reset) begin
             rk_idle <= 1'b0;
         end else begin
-            rk_idle <= rk_hold & all_idle;
+            rk_idle <= rk_hold & all_idle & ~request_accept;
         end
     end
 

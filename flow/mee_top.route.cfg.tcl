@@ -1,0 +1,18 @@
+# mee_top settings from the clock tree on, by stage
+
+# Clock tree
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_delay_buffer BUFx4_ASAP7_75t_L
+set cts_root_delay_buffer BUFx8_ASAP7_75t_L
+set early_sink_masters {DFFASRHQN*}
+set setup_margin 5
+set hold_margin 15
+
+# Routing
+set clock_min_layer M4
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# Finishing
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set netlist_skip_cells {TAPCELL* FILLER* DECAP*}

@@ -1,0 +1,33 @@
+# Global and detailed routing
+source flow/$::env(LEVEL).cfg.tcl
+source flow/asap7.tcl
+source flow/corners.tcl
+source flow/$::env(LEVEL).route.cfg.tcl
+set out_dir $::env(OUT_DIR)
+
+read_db $out_dir/hold.odb
+read_corner_libs {SS FF} $vt_list
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc_checked sdc/$design.func.sdc $out_dir/route_sdc.log
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# Global routing
+# M2 and M3 carry the cell pins' access, so they keep more of their tracks in
+# reserve than the layers above.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $out_dir/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_slacks {SS FF}
+write_db $out_dir/groute.odb
+
+# Detailed routing
+detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/route_maze.log -verbose 1 \
+    -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+write_db $out_dir/route.odb
