@@ -75,24 +75,32 @@ Requests
 ~~~~~~~~
 
 A request is taken in a cycle where ``req_valid`` and ``req_ready`` are both
-high. ``req_ready`` does not depend on ``req_valid``. It leaves a register, so
-it falls in the cycle after ``rk_hold`` rises, and a request taken in that
-cycle is finished before ``rk_idle`` rises. A write that clears the accept
-enable takes effect within 4 cycles of ``clk`` after the packet's first data
-byte has passed the channel's node. Once offered, a request
-must be held unchanged (op, address and ID) until it is taken, because the
-read-after-write check is made on the offer of the cycle before. The rule that sets it is
-the acceptance rule in the specification. Its effect at the ports is that a
-counter-hit read's data pads are ready within 32 cycles, that nothing is
-accepted while a miss is outstanding, and that ``rd_`` and ``wr_`` never need
-to stall.
+high. ``req_ready`` leaves a register, so nothing in its own cycle changes it.
+It is low in the cycle after every acceptance and stays low until that
+request's counter lookup has hit, which for a miss is after the fill. The rule
+that sets it is the acceptance rule in the specification. Its effect at the
+ports is that a counter-hit read's data pads are ready within 32 cycles, that
+nothing is accepted while a miss is outstanding, and that ``rd_`` and ``wr_``
+never need to stall. A write that clears the accept enable takes effect within
+4 cycles of ``clk`` after the packet's first data byte has passed the
+channel's node.
+
+While an accepted write (refused or not) has not yet left on ``ct_``, the
+read-after-write check is made on the offer of the cycle before. ``req_ready``
+then rises only in the cycle after one with ``req_valid`` high, and stays low
+while the offer is a read of such a write's line. The controller must
+therefore raise ``req_valid`` without waiting for ``req_ready``, and hold an
+offer unchanged (op, address and ID) until it is taken. For example, while a
+write to line A waits, ``req_ready`` stays low on an idle port. A write to
+line B offered in cycle n can then be taken in cycle n + 1, and a read of A no
+earlier than the second cycle after A's last ``ct_`` beat.
 
 A read is answered by two ``pt_`` beats. A write is answered by two ``ct_``
-beats with status data, or by one beat with status refused when its line's
-minor is already 127 (its data is then dropped). A rekey changes only the
-counter block of ``req_addr``'s page and is answered by nothing at the ports
-except the event. A request with op 2 is accepted, does not look up the
-counter cache and is reported as ``BAD_OP``.
+beats with status data, or by one beat with status refused and all data bits
+zero when its line's minor is already 127 (its data is then dropped). A rekey
+changes only the counter block of ``req_addr``'s page and is answered by
+nothing at the ports except the event. A request with op 2 is accepted, does
+not look up the counter cache and is reported as ``BAD_OP``.
 
 Reads, writes and rekeys look up the counter cache alike, so a rekey or a
 refused write can miss and cause a writeback and a fetch. A hit or a fill
@@ -134,10 +142,13 @@ On a miss the channel first writes back a dirty victim: a ``ctr_`` request
 with op writeback and the victim's page, and, from the cycle of that
 handshake on, two ``ct_`` beats with status counter that hold the block
 (devices 0 to 7, beat 0 the low half, device 8 zero, device 9 the parity).
-Then it sends a fetch for the missed page and waits for the fill. The
-controller fetches the block, verifies it against its integrity tree and
-returns it. It must finish a writeback of a page before it returns a fill of
-the same page, or an old counter would come back.
+Then it sends a fetch for the missed page and waits for the fill.
+``ctr_valid``, ``ctr_op`` and ``ctr_page`` leave registers and are held
+unchanged from the cycle ``ctr_valid`` rises until the handshake, and
+``ctr_valid`` is low in the cycle after it. The controller fetches the block,
+verifies it against its integrity tree and returns it. It must finish a
+writeback of a page before it returns a fill of the same page, or an old
+counter would come back.
 
 When a write is refused, the controller re-encrypts the page: it reads every
 line of the page, sends a rekey request for the page, and writes every line
@@ -150,17 +161,29 @@ Key bus
 ``rk_valid`` with ``rk_addr`` and ``rk_data`` writes one word: round key ``r``
 is words ``4r`` to ``4r+3`` (word ``4r`` is bits 127 to 96 of the round key,
 FIPS-197 ``w[4r]``), and words 44 and 45 are ``H[31:0]`` and ``H[63:32]``.
-Word 0 clears the channel's key-valid flag and word 45 sets it. ``rk_hold``
-makes the channel stop accepting; ``rk_idle`` rises once ``rk_hold`` is high
-and every accepted request has finished at the ports, including reads whose
-data is still to come. Words are only sent while ``rk_idle`` is high.
+Word 0 clears the channel's key-valid flag and word 45 sets it. A word keeps
+its value until it is written again, and a core reset clears every word to
+zero, so a load that leaves a word out after a core reset uses zero for it.
+
+``rk_hold`` makes the channel stop accepting and drain. ``req_ready`` and
+``rk_idle`` are registers, so both follow ``rk_hold`` one cycle late.
+``req_ready`` is low from the cycle after ``rk_hold`` rises and can be high
+again from the cycle after it falls. ``rk_idle`` is high no earlier than the
+cycle after ``rk_hold`` rises, and only once every accepted request has
+finished at the ports, including a request taken in the first cycle of
+``rk_hold`` and reads whose data is still to come. It falls in the cycle after
+``rk_hold`` falls. The tag invalidation after a core reset does not delay it.
+Words are only sent while ``rk_idle`` is high.
 
 Events
 ~~~~~~
 
-One event per cycle at most. ``READ_HIT`` and ``READ_MISS`` go out in the
-cycle after the read's fourth data pad is written. Other events may wait a few
-cycles in a 4-entry queue and keep their order. Within one request
+One event per cycle at most. A data-pad event (``READ_HIT``, ``READ_MISS``,
+``WRITE_HIT`` or ``WRITE_MISS``) goes out in the cycle after the line's fourth
+data pad is written. Counting the acceptance cycle as cycle 0, it is on
+``evt_`` in cycle 33 at the latest, so the pads are ready within 32 cycles.
+For a miss, cycle 0 is the cycle of the fill's second beat. Other events may
+wait a few cycles in a 4-entry queue and keep their order. Within one request
 ``WRITEBACK`` comes before the data-pad event, and ``CORRECTED`` or ``POISON``
 after it. The order between events of different requests follows from their
 timing and is not otherwise defined.
@@ -185,9 +208,11 @@ Register ring
 
 The ring is eight bits wide in the ``ring_clk`` domain. It runs from the
 host's ``ring_in`` through the top's node and channels 0 to 7 back to the
-host's ``ring_out``. Every node passes each byte on one ``ring_clk`` cycle
-later. Bytes are qualified by ``ring_in_valid`` and may have gaps. Every
-packet is six bytes:
+host's ``ring_out``. Every node is one register stage. At the top a byte
+sampled from ``ring_in`` at ``ring_clk`` edge k leaves on ``ring_out`` just
+after edge k + 8, and the host samples it at edge k + 9, so the ring's latency
+is 9 cycles (1 cycle at a channel on its own). Bytes are qualified by
+``ring_in_valid`` and may have gaps. Every packet is six bytes:
 
 ====  ======================================================================
 byte  content
@@ -214,7 +239,7 @@ address      kind  content
 0x00         RO    identification, 0x4D454501
 0x01         RO    bit 0 keys valid, bit 1 key load busy
 0x02         WO    key load: writing bit 0 as 1 starts a load
-0x04..0x07   WO    data key, word ``i`` is bits ``32i+31`` to ``32i`` (reads 0)
+0x04..0x07   WO    data key, word ``i`` is bits ``32i+31`` to ``32i``
 0x08..0x09   WO    hash key ``H``, word ``i`` is bits ``32i+31`` to ``32i``
 0x10         RO    event head: bit 31 valid, bit 30 overflow, bits 29 to 27
                    channel, bits 26 to 23 code, bits 1 to 0 ``addr[33:32]``
@@ -226,6 +251,9 @@ address      kind  content
 0x60         WO    writing any value clears every counter
 ===========  ====  =============================================================
 
+Write-only registers read as 0, and writes to read-only registers are
+ignored.
+
 The event log holds 16 events of codes 5, 6, 7 and 10. Each channel has a
 capture register, and a round-robin arbiter moves one event per cycle into the
 log, so events of one channel stay in order while events of different channels
@@ -233,10 +261,9 @@ within 8 cycles of each other may be logged in either order. An event that
 finds its channel's capture register still busy, or the log full, is dropped
 and sets overflow. An empty log reads only the overflow bit at 0x10 and 0 at
 0x11, and a pop of an empty log only clears overflow. A counter clear takes
-effect in the cycle after the write. A core reset clears the key registers, the event log and the
-counters. The counters count the
-channels' events: reads are codes 1 and 2, writes 3 and 4, hits 1 and 3,
-misses 2 and 4.
+effect in the cycle after the write. A core reset clears the key registers,
+the event log and the counters. The counters count the channels' events:
+reads are codes 1 and 2, writes 3 and 4, hits 1 and 3, misses 2 and 4.
 
 Channel registers (node 1 + c)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -248,6 +275,9 @@ address  kind  content
                bit 3 idle, bits 6 to 4 ``chan_id``
 0x01     RW    bit 0 accept enable (1 after a ring reset)
 =======  ====  =================================================================
+
+Bits that are not listed read 0 and are not stored, so a write to the control
+register changes bit 0 only. Writes to the status register are ignored.
 
 Top ports
 ---------
@@ -282,8 +312,11 @@ The host writes the four data-key words and the two hash-key words, then
 writes 1 to the key-load register. The top raises ``rk_hold`` to all
 channels. Each stops accepting and drains. When all eight answer ``rk_idle``,
 the top sends the 46 words, one per cycle, and drops ``rk_hold`` in the cycle
-after the last. Requests are accepted again from the cycle after that. A
-key-load write while a load is busy is ignored. The key registers keep their
+after the last. Each channel sees the key bus two register stages after the
+key unit and behaves at its own ``rk_`` pins as described under Key bus, so
+its ``req_ready`` can rise again in the third cycle after ``rk_hold`` falls at
+the key unit. While a load is busy (status bit 1), writes to the key-load
+register and to the key registers are ignored. The key registers keep their
 values after the load, so a later load without new writes repeats the key.
 
 Ordering rules
@@ -335,10 +368,12 @@ reset                  effect
 ``rst_n`` alone        A cold reset of the protected region. All accepted
                        work is lost, dirty counters are lost, the keys are
                        cleared at the top and in every channel. After release
-                       each channel invalidates its 64 tag sets (64 cycles,
-                       ``req_ready`` low). The host must load fresh keys before
-                       traffic resumes. The ring goes on working. A ring
-                       transfer in flight to the core domain is dropped.
+                       each channel invalidates its 64 tag sets, with
+                       ``req_ready`` low. The host must load fresh keys before
+                       traffic resumes. The ring goes on working. A register
+                       write crossing into the top's core domain is performed
+                       at most once, and a read crossing returns 0 or the
+                       register's value.
 ``ring_rst_n`` alone   Clears the ring nodes and their crossings. A ring packet
                        in flight is lost and framing restarts. Each channel's
                        accept enable returns to 1. Traffic goes on.
@@ -354,20 +389,53 @@ While a domain is in reset no port behind it accepts a transfer: ``req_ready``
 and ``wr_ready`` are low, ``ctr_valid``, ``pt_valid``, ``ct_valid``,
 ``evt_valid`` and ``rk_idle`` are low, and ``rd_``, ``wr_`` and ``rk_`` input
 beats are ignored. In the ring domain ``ring_out_valid`` is low and input bytes
-are ignored. In the first cycle after ``rst_n`` is released ``req_ready`` is
-low; it first rises after the tags are invalidated and keys are loaded. Ring
-bytes in the first four cycles of ``ring_clk`` after ``ring_rst_n`` is released
-are ignored, and the host sends byte 0 of a new packet from the fifth cycle on
-(the sixth allows for a metastable first sample).
+are ignored. Both resets assert at once. ``wr_ready`` falls with ``rst_n``, the
+other core outputs are low from the first ``clk`` edge after it, and
+``ring_out_valid`` is low from the first ``ring_clk`` edge after ``ring_rst_n``
+falls.
+
+Release is counted in rising edges of the domain's clock, edge 1 being the
+first one after the reset input rises. At the top the core reset reaches each
+channel through two reset stages and the channel's own synchronizer, and the
+ring reset reaches every node, the top's included, through two synchronizers
+in series.
+
+=================================================  =============  =============
+after ``rst_n`` rises (``clk`` edges)              channel        top
+=================================================  =============  =============
+core domain leaves reset at edge                   2              6 (the top's
+                                                                  own logic 2)
+``wr_ready`` rises just after edge                 2              6
+first edge that samples ``rd_``, ``wr_``, ``rk_``  3              7
+tag invalidation, ``req_ready`` low                edges 3 to 66  edges 7 to 70
+first edge that can take a request                 68             72
+=================================================  =============  =============
+
+=================================================  =============  =============
+after ``ring_rst_n`` rises (``ring_clk`` edges)    channel        top
+=================================================  =============  =============
+ring nodes leave reset at edge                     2              4
+first edge that takes a ring byte                  3              5
+=================================================  =============  =============
+
+A metastable first sample in the input synchronizer can move each figure one
+edge later. A request also needs valid keys, so after a core reset the first
+request is taken only after a key load, which at the top comes through the
+ring long after edge 72. The host sends byte 0 of the first packet in the
+sixth ``ring_clk`` cycle after ``ring_rst_n`` rises or later, so that it is
+sampled at edge 6 or later. That is safe at both levels, a metastable first
+sample included.
 
 Test
 ----
 
-Test entry clears all secrets before the internal test mode rises (see the
-specification): run ``clk`` for at least 40 cycles after raising
-``test_mode``, then ``test_clk`` for at least 8 cycles, before raising
-``scan_en``. In shift mode ``test_clk`` runs
-at 400 MHz and frames of four phases run while ``shift_run`` is high.
+Raising ``test_mode`` at the top asserts the core reset of the top and of
+every channel at once, as ``rst_n`` does, so ``req_ready`` and every core
+valid are low from the first ``clk`` edge after it. Test entry clears all
+secrets before the internal test mode rises (see the specification): run
+``clk`` for at least 40 cycles after raising ``test_mode``, then ``test_clk``
+for at least 8 cycles, before raising ``scan_en``. In shift mode ``test_clk``
+runs at 400 MHz and frames of four phases run while ``shift_run`` is high.
 ``shift_run`` is raised after ``scan_en`` has risen and lowered at least one
 frame before ``scan_en`` falls. Chain inputs are sampled by phase 0 and chain
 outputs change after phase 3. After test mode the host applies both resets and
