@@ -154,11 +154,70 @@ scan-rules: $(OUT)/place.odb
 shift-sim: $(OUT)/place.odb
 	$(PYTHON) scripts/shift_sim.py $(LEVEL) --odb $(OUT)/place.odb --chains $(OUT)/scan_chains.txt
 
-# Full sign-off of both levels, the channel first. It judges what the flow
-# has built, which ends at placement.
-signoff:
-	signoff run signoff/mee_channel.toml
-	signoff run signoff/mee_top.toml
+# The same through each level's final netlist, the top's chains through the
+# channels' own netlists
+.PHONY: final-shift-sim
+final-shift-sim:
+	$(PYTHON) scripts/shift_sim.py mee_channel --odb build/mee_channel/final.odb --chains build/mee_channel/scan_chains.txt --out build/dft/final/mee_channel
+	$(PYTHON) scripts/shift_sim.py mee_top --odb build/mee_top/final.odb --chains build/mee_top/scan_chains.txt --channel-odb build/mee_channel/final.odb --channel-chains build/mee_channel/scan_chains.txt --out build/dft/final/mee_top
+
+# Own checks on the final layout: floorplan targets, and clock skew and
+# insertion delay in every mode at both corners
+CLOCK_REPORT := openroad -threads 2 -exit -no_init scripts/clock_report.tcl
+CLOCK_LIMITS ?= MAX_SKEW_PS=100 MAX_INSERTION_PS=450
+.PHONY: final-checks
+final-checks:
+	status=0; \
+	$(PYTHON) scripts/check_floorplan.py $(LEVEL) --odb $(OUT)/final.odb || status=1; \
+	for corner in SS FF; do for mode in func shift capture; do \
+		LEVEL=$(LEVEL) CORNER=$$corner MODE=$$mode ODB=$(OUT)/final.odb SPEF=$(OUT)/final.spef $(CLOCK_LIMITS) \
+			$(CLOCK_REPORT) > $(OUT)/clock_$${mode}_$$corner.txt 2>&1 || status=1; \
+		grep -e '^FAIL' -e '^CLOCK REPORT' -e '^Error' $(OUT)/clock_$${mode}_$$corner.txt; \
+	done; done; \
+	exit $$status
+
+# Scan-shift IR drop of both levels on their final layouts, with the maps in
+# doc/images. The top takes each channel's window power from the channel's run.
+.PHONY: shift-ir
+shift-ir:
+	@mkdir -p build/ir
+	status=0; \
+	LEVEL=mee_channel IR_IMAGE=doc/images/ir_shift_channel.png openroad -threads 2 -exit -no_init scripts/shift_ir.tcl > build/ir/mee_channel.log 2>&1 || status=1; \
+	tail -8 build/ir/mee_channel.log; \
+	LEVEL=mee_top IR_IMAGE=doc/images/ir_shift_top.png openroad -threads 2 -exit -no_init scripts/shift_ir.tcl > build/ir/mee_top.log 2>&1 || status=1; \
+	tail -8 build/ir/mee_top.log; \
+	exit $$status
+
+# Flat timing of the top and its eight channels in every mode at SS and FF,
+# from sign-off's final netlists and parasitics. A session holds about 7 GB.
+.PHONY: flat-timing
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --jobs 2
+
+# Hand-off views of both levels
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: gds top-gds abstract
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/mee_channel $(HANDOFF)/mee_top
+	for level in mee_channel mee_top; do \
+		cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef build/$$level/final.def $(HANDOFF)/$$level/; \
+		cp sdc/$$level.func.sdc sdc/$$level.shift.sdc sdc/$$level.capture.sdc $(HANDOFF)/$$level/; \
+	done
+	cp build/mee_channel/mee_channel.lef build/mee_channel/mee_channel_SS.lib build/mee_channel/mee_channel_TT.lib build/mee_channel/mee_channel_FF.lib flow/mee_channel.pins $(HANDOFF)/mee_channel/
+
+# Full sign-off: both levels from a clean checkout to GDS, signoff on each,
+# the channel first, then the project's own checks on the final layouts
+signoff: handoff
+	status=0; \
+	signoff run signoff/mee_channel.toml || status=1; \
+	signoff run signoff/mee_top.toml || status=1; \
+	$(MAKE) final-checks LEVEL=mee_channel || status=1; \
+	$(MAKE) final-checks LEVEL=mee_top || status=1; \
+	$(MAKE) shift-ir || status=1; \
+	$(MAKE) final-shift-sim || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/mee_channel build/mee_top build/ci build/signoff

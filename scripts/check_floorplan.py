@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Hold a placed level to its floorplan and scan targets.
 
-Checks the outline, utilization, keep-outs around the SRAMs and in narrow
-channels, pin sides and order, SRAM orientation, routing layers, scan flops
-and chains, and the SLVT share. Runs itself under OpenROAD's Python to read the database.
+Checks the outline, utilization, keep-outs around the macros and in narrow
+channels, pin sides and order, SRAM orientation, the top's channel row and
+gaps, routing layers, scan flops and chains, and the SLVT share. Runs itself
+under OpenROAD's Python to read the database.
 """
 
 import argparse
@@ -24,6 +25,8 @@ UTILIZATION = (0.47, 0.57)
 SLVT_SHARE = 0.25
 PIN_TOLERANCE = 0.06
 M4_PITCH = 0.048
+CHANNEL_COUNT = 8
+MAX_CHANNEL_GAP = 10.0
 
 
 def settings(path):
@@ -115,28 +118,69 @@ def main():
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
 
-    # Outline
-    aspect = core_width / core_height
-    checker.check("outline", ASPECT[0] <= aspect <= ASPECT[1], f"core aspect {aspect:.2f} is outside {ASPECT}")
+    # Outline of the channel
+    top = "channel_master" in config
+    if not top:
+        aspect = core_width / core_height
+        checker.check("outline", ASPECT[0] <= aspect <= ASPECT[1], f"core aspect {aspect:.2f} is outside {ASPECT}")
 
-    # Utilization, counting cells, taps and macros
+    # Utilization, counting cells, taps and macros but no fill or decap
+    # The band is the channel's. The top's strips have no utilization target.
     instances = list(block.getInsts())
     macros = [inst for inst in instances if inst.getMaster().isBlock()]
     cells = [inst for inst in instances if not inst.getMaster().isBlock()]
-    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in instances) / dbu**2
+    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in instances if inst.getMaster().getType() != "CORE_SPACER") / dbu**2
     utilization = used / (core_width * core_height)
     print(f"utilization {utilization:.3f}, core {core_width:.2f} x {core_height:.2f} um, {len(cells)} cells, {len(macros)} macros")
-    checker.check("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1], f"utilization {utilization:.3f} is outside {UTILIZATION}")
+    if not top:
+        checker.check("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1], f"utilization {utilization:.3f} is outside {UTILIZATION}")
 
     # Every instance placed
     unplaced = [inst.getName() for inst in instances if not inst.isPlaced()]
     checker.check("placed", not unplaced, f"{len(unplaced)} instances are not placed ({unplaced[:3]})")
 
-    # Macro orientation and keep-outs
-    halo = config["macro_halo"]
+    # Channel row at the top
+    row_height = next(iter(block.getRows())).getSite().getHeight() / dbu
+    if top:
+        channels = sorted((inst for inst in macros if inst.getMaster().getName() == config["channel_master"]), key=lambda inst: inst.getBBox().xMin())
+        row = [microns(inst.getBBox()) for inst in channels]
+        print(f"{len(channels)} channels from x = {row[0][0] if row else 0:.3f} to {row[-1][2] if row else 0:.3f} um")
+        checker.check("channel row", len(channels) == CHANNEL_COUNT, f"{len(channels)} instances of {config['channel_master']}, not {CHANNEL_COUNT}")
+        for index, inst in enumerate(channels):
+            name = inst.getName()
+            checker.check("channel row", f"[{index}]" in name.replace("\\", ""), f"{name} is channel {index} from the west")
+            checker.check("channel row", inst.getOrient() == "R0", f"{name} is turned to {inst.getOrient()}")
+            checker.check("channel row", abs(row[index][1] - row[0][1]) < 0.001, f"{name} stands at y = {row[index][1]:.3f}, the row at {row[0][1]:.3f}")
+
+        # Gaps between neighbouring channel edges
+        gaps = [b[0] - a[2] for a, b in zip(row, row[1:])]
+        if gaps:
+            print(f"channel gaps {min(gaps):.3f} to {max(gaps):.3f} um")
+        for index, gap in enumerate(gaps):
+            checker.check("channel gaps", gap <= MAX_CHANNEL_GAP, f"channels {index} and {index + 1} are {gap:.3f} um apart, above {MAX_CHANNEL_GAP} um")
+        for index, a in enumerate(row):
+            for other, b in enumerate(row[index + 1:], index + 1):
+                checker.check("channel overlap", not overlaps(a, b), f"channels {index} and {other} overlap")
+
+        # Die: the rows of the strips, halos and channels, and an equal margin at each end
+        rows = config["south_rows"] + 2 * config["channel_halo_rows"] + round((row[0][3] - row[0][1]) / row_height) + config["north_rows"] if row else 0
+        height = 2 * config["core_margin"] + rows * row_height
+        checker.check("outline", abs(die[3] - die[1] - height) < 0.001, f"die is {die[3] - die[1]:.3f} um high, the rows give {height:.3f} um")
+        inset = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+        checker.check("outline", all(abs(margin - config["core_margin"]) < 0.001 for margin in inset), f"core is inset by {', '.join(f'{margin:.3f}' for margin in inset)} um, not {config['core_margin']} um")
+        if row:
+            south = config["core_margin"] + (config["south_rows"] + config["channel_halo_rows"]) * row_height
+            checker.check("outline", abs(row[0][1] - die[1] - south) < 0.001, f"channels stand at y = {row[0][1]:.3f} um, above a south strip that ends at {south:.3f} um")
+            ends = (row[0][0] - die[0], die[2] - row[-1][2])
+            checker.check("outline", abs(ends[0] - ends[1]) < 0.001, f"end channels stand {ends[0]:.3f} and {ends[1]:.3f} um from the die's ends")
+            print(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, end margins {ends[0]:.3f} um")
+
+    # SRAM orientation, and keep-outs around every macro
+    halo = config.get("macro_halo", config.get("channel_halo_rows", 0) * row_height)
     narrow = config["narrow_channel"]
     boxes = {inst.getName(): microns(inst.getBBox()) for inst in macros}
-    for inst in macros:
+    srams = [] if top else macros
+    for inst in srams:
         name = inst.getName()
         box = boxes[name]
         orientation = inst.getOrient()
@@ -235,15 +279,27 @@ def main():
     # Scan: plain flops only where excluded, every scan and gate enable on scan_en
     exclude = config.get("scan_exclude", "")
     patterns = [re.compile(re.escape(p).replace(r"\*", ".*")) for p in str(exclude).split()]
+    # At the top, flops take the gated net on the channels' scan_en pins, traced back through its buffers
     scan_enable = block.findBTerm("scan_en")
-    scan_nets = buffered_nets(scan_enable.getNet()) if scan_enable else set()
+    enable_net = scan_enable.getNet() if scan_enable else None
+    if config.get("scan_enable_pin"):
+        enable_master, enable_pin = config["scan_enable_pin"].split()
+        holder = next((inst for inst in macros if inst.getMaster().getName() == enable_master), None)
+        enable_net = holder.findITerm(enable_pin).getNet() if holder else None
+        while enable_net is not None and enable_net.getFirstOutput() is not None:
+            driver = enable_net.getFirstOutput().getInst()
+            if not driver.getMaster().getName().startswith(("BUF", "HB")):
+                break
+            enable_net = next((iterm.getNet() for iterm in driver.getITerms() if iterm.isInputSignal()), None)
+    scan_nets = buffered_nets(enable_net) if enable_net else set()
     plain = []
     stray_enables = []
     for inst in cells:
         master = inst.getMaster().getName()
         if re.match(r"DFF[HL]QN", master) and not any(p.fullmatch(inst.getName()) for p in patterns):
             plain.append(inst.getName())
-        if re.match(r"(SDF[HL]|ICG)", master):
+        # The excluded units make the shift clocks, and their clock gates take the shift-run flop as enable
+        if re.match(r"(SDF[HL]|ICG)", master) and not any(p.fullmatch(inst.getName()) for p in patterns):
             enable = inst.findITerm("SE").getNet()
             if enable is None or enable.getId() not in scan_nets:
                 stray_enables.append(inst.getName())
@@ -270,11 +326,13 @@ def main():
                 return found
         return None
 
+    # At the top, the channels' chains come first on the scan bus and the top's own follow
     chains = int(config.get("scan_chains", 0))
     if chains:
         lengths = []
         visited = set()
-        for chain in range(chains):
+        first = sum(1 for bterm in block.getBTerms() if bterm.getName().startswith("scan_in[")) - chains
+        for chain in range(first, first + chains):
             port = block.findBTerm(f"scan_in[{chain}]")
             net = port.getNet() if port else None
             flops = 0
