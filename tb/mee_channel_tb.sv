@@ -11,6 +11,9 @@ module mee_channel_tb;
     logic ring_clk = 1'b0;
     logic rst_n = 1'b0;
     logic ring_rst_n = 1'b0;
+    bit clocks_on = 1'b1;
+    logic test_mode = 1'b0;
+    logic scan_en = 1'b0;
     logic [2:0] chan_id = 3'd0;
     logic rk_valid = 1'b0;
     logic [5:0] rk_addr = 6'd0;
@@ -60,8 +63,8 @@ module mee_channel_tb;
         .shift_clk3     (1'b0),
         .rst_n          (rst_n),
         .ring_rst_n     (ring_rst_n),
-        .test_mode      (1'b0),
-        .scan_en        (1'b0),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .scan_in        (scan_in),
         .scan_out       (scan_out),
         .chan_id        (chan_id),
@@ -295,6 +298,11 @@ module mee_channel_tb;
         end else begin
             line_cycles = real'(agent.measured_last - agent.measured_first) / 399.0;
             $display("FIGURE line_cycles %0.2f", line_cycles);
+
+            // Judged as printed, since sign-off reads the same two decimals
+            if ($rtoi(line_cycles * 100.0 + 0.5) > 2500) begin
+                fail($sformatf("workload accepts one line per %0.2f cycles, over 25", line_cycles));
+            end
         end
     endtask
 
@@ -452,6 +460,30 @@ module mee_channel_tb;
         end
         agent.wait_idle(200 * 100);
         agent.fault_pct = 0;
+
+        // Two rebuilt devices that both match give poison. New keys are loaded if no pair
+        // of devices has such a fault under the current H.
+        for (int i = 0; i < 4; i++) begin
+            logic [33:0] addr = line_of(base + 28'(line % 4), line / 4);
+            burst_t mask = '0;
+            bit found = 0;
+            line++;
+            for (int load = 0; load < 8 && !found; load++) begin
+                if (load > 0) begin
+                    load_keys(random_key(), random64());
+                end
+                found = double_match_any(agent.hash_key, mask);
+            end
+            if (!found) begin
+                fail("no pair of devices has a fault that matches after both rebuilds");
+            end
+            void'(agent.push(OP_WRITE, addr, random_line()));
+            agent.wait_idle(500);
+            agent.fault_next = mask;
+            agent.fault_next_valid = 1;
+            void'(agent.push(OP_READ, addr));
+            agent.wait_idle(500);
+        end
     endtask
 
     // Controller re-encryption of a page: read every line, rekey, write every line back
@@ -527,6 +559,105 @@ module mee_channel_tb;
         agent.wait_idle(1000);
     endtask
 
+    // A key load raised on an idle channel while a request is offered, with req_valid rising
+    // offset cycles after rk_hold (cycle 0 is the first cycle of rk_hold). A request taken
+    // before or with the hold keeps rk_idle low until its last pt_ or ct_ beat has left.
+    task automatic drain_point(logic [1:0] op, logic [33:0] addr, int offset,
+                               logic [127:0] key, logic [63:0] hash);
+        string kind = (op == OP_READ) ? "read" : "write";
+        int hold_cycle;
+        bit accepted = 0;
+        int taken = 0;
+        logic [5:0] id = 6'd0;
+        int beats = 0;
+        bit finished = 0;
+        int drained_at = -1;
+        int high_count = 0;
+        bit early = 0;
+
+        agent.wait_idle(3000);
+        @(negedge clk);
+        hold_cycle = agent.cycle + 3;
+        void'(agent.push(op, addr, random_line(), 0, hold_cycle + offset));
+
+        forever begin
+            int n;
+
+            if (agent.cycle + 1 == hold_cycle) begin
+                @(negedge clk);
+                rk_hold = 1'b1;
+            end
+            @(agent.sampled);
+            n = agent.cycle - hold_cycle;
+            if (n > 3000) begin
+                fail($sformatf("the %s taken in cycle %0d of rk_hold has not finished", kind, taken));
+                break;
+            end
+
+            // Idle answer against the work taken so far
+            if (agent.rk_idle === 1'b1 && !early) begin
+                if (n <= 0) begin
+                    fail($sformatf("rk_idle high in cycle %0d of rk_hold", n));
+                    early = 1;
+                end else if (accepted && !finished) begin
+                    fail($sformatf("rk_idle high in cycle %0d of rk_hold, before the %s taken in cycle %0d has left on %s",
+                                   n, kind, taken, op == OP_READ ? "pt_" : "ct_"));
+                    early = 1;
+                end
+            end
+
+            // Acceptance, only before or with the hold
+            if (agent.drv_req_valid && agent.req_ready === 1'b1) begin
+                if (n >= 1) begin
+                    fail($sformatf("%s taken in cycle %0d of rk_hold", kind, n));
+                end
+                accepted = 1;
+                taken = n;
+                id = agent.req_id;
+            end
+            if (n == offset && offset <= 0 && !accepted) begin
+                fail($sformatf("the %s offered in cycle %0d of rk_hold was not taken on an idle channel", kind, n));
+            end
+
+            // The request's own answer beats
+            if (accepted && !finished) begin
+                if (op == OP_READ && agent.pt_valid === 1'b1 && agent.pt_id === id) begin
+                    beats++;
+                end
+                if (op == OP_WRITE && agent.ct_valid === 1'b1 && agent.ct_id === id) begin
+                    if (agent.ct_status === CT_REFUSED) begin
+                        beats += 2;
+                    end else if (agent.ct_status === CT_DATA) begin
+                        beats++;
+                    end
+                end
+                finished = (beats >= 2);
+                continue;
+            end
+
+            // Drained: rk_idle rises within 40 cycles and stays high under the hold
+            if (n < 1) begin
+                continue;
+            end
+            if (drained_at < 0) begin
+                drained_at = n;
+            end
+            if (agent.rk_idle === 1'b1) begin
+                high_count++;
+            end else if (high_count > 0) begin
+                fail($sformatf("rk_idle fell in cycle %0d of rk_hold", n));
+                break;
+            end else if (n - drained_at > 40) begin
+                fail($sformatf("rk_idle not high %0d cycles after the channel drained", n - drained_at));
+                break;
+            end
+            if (high_count == 4) begin
+                break;
+            end
+        end
+        load_keys(key, hash);
+    endtask
+
     task automatic run_keys();
         logic [27:0] base = 28'($urandom) & ~28'h3f;
         logic [31:0] value;
@@ -564,6 +695,37 @@ module mee_channel_tb;
         traffic_on = 0;
         agent.wait_idle(3000);
         read_register(8'h00, status_value(1, 1, 0, 1), 32'hffffffff, value);
+
+        // Loads raised as a request is offered, on warm pages and on misses
+        agent.read_delay_min = 1;
+        agent.read_delay_max = 60;
+        agent.write_delay_min = 1;
+        agent.write_delay_max = 12;
+        for (int i = 0; i < 24; i++) begin
+            logic [1:0] op = (i % 2 == 0) ? OP_READ : OP_WRITE;
+            int offset = (i / 2) % 3 - 1;
+            logic [27:0] page = ((i / 6) % 2 == 1) ? base + 28'(16 + i) : base + 28'($urandom_range(7));
+            drain_point(op, line_of(page, $urandom_range(63)), offset, key, hash);
+        end
+        agent.wait_idle(3000);
+        agent.read_delay_min = 34;
+        agent.read_delay_max = 70;
+        agent.write_delay_min = 1;
+        agent.write_delay_max = 3;
+
+        // Reset clears every word, so a word left out of the next load stays zero
+        for (int word = 0; word < 45; word++) begin
+            core_reset(4);
+            fork
+                key_noise_in_reset();
+            join_none
+            while (agent.phase != PHASE_RUN) begin
+                @(posedge clk);
+            end
+            load_keys(random_key(), random64(), 46, word);
+            void'(agent.push(OP_WRITE, line_of(base + 28'h40, word), random_line()));
+            agent.wait_idle(1000);
+        end
     endtask
 
     task automatic run_hazard();
@@ -650,6 +812,33 @@ module mee_channel_tb;
             traffic_on = 1;
             cycles(300);
         end
+        traffic_on = 0;
+        agent.wait_idle(4000);
+
+        // Through test mode with every clock stopped low, then both resets and fresh keys
+        while (host.busy()) begin
+            @(posedge ring_clk);
+        end
+        ring_cycles(8);
+        clocks_on = 0;
+        #(30.0);
+        test_mode = 1'b1;
+        #(10.0);
+        scan_en = 1'b1;
+        #(100.0);
+        scan_en = 1'b0;
+        #(10.0);
+        test_mode = 1'b0;
+        #(30.0);
+        clocks_on = 1;
+        cycles(10);
+        fork
+            core_reset(4);
+            ring_reset(4);
+        join
+        recover_core(0);
+        traffic_on = 1;
+        cycles(300);
         traffic_on = 0;
         agent.wait_idle(4000);
     endtask
@@ -878,13 +1067,13 @@ module mee_channel_tb;
         fork
             forever begin
                 #(clk_period / 2.0);
-                clk = ~clk;
+                clk = clocks_on ? ~clk : 1'b0;
             end
             begin
                 #(ring_period * $urandom_range(99) / 100.0);
                 forever begin
                     #(ring_period / 2.0);
-                    ring_clk = ~ring_clk;
+                    ring_clk = clocks_on ? ~ring_clk : 1'b0;
                 end
             end
             traffic_loop();

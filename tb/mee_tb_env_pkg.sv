@@ -17,6 +17,96 @@ package mee_tb_env_pkg;
     end
   endfunction
 
+  // The MAC check is linear, so a fault F of a good line matches after a rebuild of
+  // device e exactly when its difference is zero for rebuild_device(F, e).
+  function automatic logic [63:0] check_difference(burst_t fault, logic [63:0] hash_key);
+    return burst_tag(fault) ^ mac_hash(burst_cipher(fault), hash_key);
+  endfunction
+
+  // A fault on two devices and parity for which rebuilding either device matches.
+  // We solve the 128 check bits over the 192 fault bits by elimination over GF(2).
+  // Only some pairs have one for a given H, because the parity syndrome must lie in
+  // the kernel of the difference of the two devices' hash maps and outside their own.
+  function automatic bit double_match_fault(logic [63:0] hash_key, int first, int second, output burst_t fault);
+    int devices [3] = '{first, second, 9};
+    int position [192];
+    int pivot [128];
+    int rank = 0;
+    logic [191:0] rows [128];
+
+    // Each fault bit's effect on the two rebuilt checks
+    foreach (rows[i]) begin
+      rows[i] = '0;
+    end
+    for (int k = 0; k < 192; k++) begin
+      burst_t unit = '0;
+      logic [127:0] effect;
+      position[k] = 320 * ((k % 64) / 32) + 32 * devices[k / 64] + k % 32;
+      unit[position[k]] = 1'b1;
+      effect = {check_difference(rebuild_device(unit, second), hash_key),
+                check_difference(rebuild_device(unit, first), hash_key)};
+      for (int i = 0; i < 128; i++) begin
+        rows[i][k] = effect[i];
+      end
+    end
+
+    // Reduced row echelon form
+    for (int column = 0; column < 192 && rank < 128; column++) begin
+      int found = -1;
+      for (int i = rank; i < 128; i++) begin
+        if (rows[i][column] && found < 0) begin
+          found = i;
+        end
+      end
+      if (found >= 0) begin
+        logic [191:0] swap = rows[found];
+        rows[found] = rows[rank];
+        rows[rank] = swap;
+        for (int i = 0; i < 128; i++) begin
+          if (i != rank && rows[i][column]) begin
+            rows[i] ^= rows[rank];
+          end
+        end
+        pivot[rank] = column;
+        rank++;
+      end
+    end
+
+    // Random free bits, pivot bits from their rows, until the line itself fails the check
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      logic [191:0] solution = {random64(), random64(), random64()};
+      for (int r = 0; r < rank; r++) begin
+        solution[pivot[r]] = 1'b0;
+      end
+      for (int r = 0; r < rank; r++) begin
+        solution[pivot[r]] = ^(rows[r] & solution);
+      end
+      fault = '0;
+      for (int k = 0; k < 192; k++) begin
+        fault[position[k]] = solution[k];
+      end
+      if (check_difference(fault, hash_key) != 64'h0
+          && check_difference(rebuild_device(fault, first), hash_key) == 64'h0
+          && check_difference(rebuild_device(fault, second), hash_key) == 64'h0) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Any pair of devices 0 to 8, looked at from a random start
+  function automatic bit double_match_any(logic [63:0] hash_key, output burst_t fault);
+    int start = $urandom_range(80);
+    for (int n = 0; n < 81; n++) begin
+      int first = ((start + n) % 81) / 9;
+      int second = ((start + n) % 81) % 9;
+      if (first < second && double_match_fault(hash_key, first, second, fault)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   typedef enum int {
     PHASE_RESET,
     PHASE_RELEASE,

@@ -367,6 +367,11 @@ module mee_top_tb;
             end
         end
         $display("FIGURE line_cycles %0.2f", worst);
+
+        // Judged as printed, since sign-off reads the same two decimals
+        if ($rtoi(worst * 100.0 + 0.5) > 2500) begin
+            fail($sformatf("the slowest channel accepts one line per %0.2f cycles, over 25", worst));
+        end
     endtask
 
     // Key loads in mid-traffic, a repeated load, and a load request while one is busy
@@ -588,6 +593,42 @@ module mee_top_tb;
         end
         traffic_on = 0;
         wait_all_idle(3000);
+
+        // One channel writes six pages of one set with ctr_ready stalls, so dirty blocks are
+        // written back, then a rekey, a poisoned write read back, a fault that matches after
+        // two rebuilds, and a read of an unknown channel register
+        begin
+            int c = $urandom_range(CHANNELS - 1);
+            logic [27:0] page = traffic_base[c] + 28'h40;
+            burst_t mask = '0;
+            bit found = 0;
+            agents[c].ctr_ready_pct = 60;
+            for (int k = 0; k < 6; k++) begin
+                void'(agents[c].push(OP_WRITE, line_of(page + 28'(64 * k), k), random_line()));
+            end
+            void'(agents[c].push(OP_REKEY, line_of(page, 9)));
+            void'(agents[c].push(OP_WRITE, line_of(page + 28'h40, 12), random_line(), 1));
+            void'(agents[c].push(OP_READ, line_of(page + 28'h40, 12)));
+            wait_all_idle(5000);
+            agents[c].ctr_ready_pct = 100;
+
+            for (int load = 0; load < 8 && !found; load++) begin
+                if (load > 0) begin
+                    load_keys(random_key(), random64());
+                end
+                found = double_match_any(agents[c].hash_key, mask);
+            end
+            if (!found) begin
+                fail("no pair of devices has a fault that matches after both rebuilds");
+            end
+            void'(agents[c].push(OP_WRITE, line_of(page, 13), random_line()));
+            wait_all_idle(2000);
+            agents[c].fault_next = mask;
+            agents[c].fault_next_valid = 1;
+            void'(agents[c].push(OP_READ, line_of(page, 13)));
+            wait_all_idle(2000);
+            read_register(4'(c + 1), 8'(2 + $urandom_range(253)), 32'h0, 32'hffffffff, value);
+        end
     endtask
 
     // Each reset alone in mid-traffic, both at their minimum length, and a core reset
