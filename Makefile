@@ -20,7 +20,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(f for f in j
 KIT := flow/asap7.tcl flow/$(LEVEL).cfg.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn place cts hold route final gds image pins ci model signoff clean FORCE
+.PHONY: synth floorplan scan pdn place cts hold route eco final gds image pins ci model signoff clean FORCE
 .PHONY: xcheck scan-rules shift-sim
 
 synth: $(OUT)/synth.v
@@ -31,6 +31,7 @@ place: $(OUT)/place.odb
 cts: $(OUT)/cts.odb
 hold: $(OUT)/hold.odb
 route: $(OUT)/route.odb
+eco: $(OUT)/eco.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 image: $(OUT)/place.png
@@ -88,6 +89,13 @@ $(OUT)/route.odb: $(OUT)/route.inputs
 # The final database comes with its netlist, DEF and parasitics
 $(OUT)/final.inputs: $(OUT)/route.odb FORCE
 	$(call inputs,$(OUT)/route.odb flow/finish.tcl sdc/$(LEVEL).func.sdc $(ROUTE_KIT))
+
+# Hold repair on the routed database. It is not yet in the chain to the
+# final database: its incremental global route stopped on congestion.
+$(OUT)/eco.inputs: $(OUT)/route.odb FORCE
+	$(call inputs,$(OUT)/route.odb flow/eco.tcl sdc/$(LEVEL).func.sdc $(ROUTE_KIT))
+$(OUT)/eco.odb: $(OUT)/eco.inputs
+	$(OPENROAD) flow/eco.tcl > $(OUT)/eco.log 2>&1 || (tail -20 $(OUT)/eco.log; exit 1)
 $(OUT)/final.odb: $(OUT)/final.inputs
 	$(OPENROAD) flow/finish.tcl > $(OUT)/finish.log 2>&1 || (tail -20 $(OUT)/finish.log; exit 1)
 
@@ -101,11 +109,11 @@ $(OUT)/place.png: $(OUT)/place.odb scripts/layout_image.py
 pins:
 	$(PYTHON) scripts/pin_order.py flow/mee_channel.pins
 
-# CI: the bench and design checks of both levels, the channel's mutants, the channel through
+# CI: the bench, design and coverage checks of both levels, the channel's mutants, the channel through
 # placement with its early sign-off and floorplan check, and the top's
 # synthesized netlist against its constraints. Each step leaves a .pass or
 # .fail mark in build/ci.
-CI_STEPS := model-test xcheck channel-function channel-mutants top-function channel-place channel-early channel-floorplan channel-scan top-synth top-early
+CI_STEPS := model-test xcheck channel-function channel-coverage channel-mutants top-function top-coverage channel-place channel-early channel-floorplan channel-scan top-synth top-early
 
 ci:
 	@rm -rf build/ci
@@ -123,6 +131,10 @@ ci-channel-function:
 	$(call ci_step,channel-function,signoff run signoff/mee_channel.toml --only lock$(comma)design$(comma)bench --out build/signoff/ci-channel-function)
 ci-top-function:
 	$(call ci_step,top-function,signoff run signoff/mee_top.toml --only lock$(comma)design$(comma)bench --out build/signoff/ci-top-function)
+ci-channel-coverage:
+	$(call ci_step,channel-coverage,signoff run signoff/mee_channel.toml --only coverage --out build/signoff/ci-channel-coverage)
+ci-top-coverage:
+	$(call ci_step,top-coverage,signoff run signoff/mee_top.toml --only coverage --out build/signoff/ci-top-coverage)
 ci-channel-mutants:
 	$(call ci_step,channel-mutants,signoff run signoff/mee_channel.toml --only mutants --out build/signoff/ci-channel-mutants)
 ci-channel-place:

@@ -408,10 +408,46 @@ mode           ``test_mode``  ``scan_en`` clocks that run
 Every register belongs to one of four phase groups. Each group's clock comes
 from a clock mux that selects ``shift_clkN`` when ``test_mode`` and ``scan_en``
 are both high, and the functional clock (``clk`` or ``ring_clk``) otherwise.
-Clock gates sit below the muxes, with ``scan_en`` as their test enable, so
-that every flop shifts. Group membership is assigned by placement so that
-each quarter of the flops is spread evenly over the area, which divides the
-local shift current by four.
+Group membership is assigned by placement so that each quarter of the flops
+is spread evenly over the area, which divides the local shift current by
+four. Registers with an enable keep a feedback mux, and the only clock gates
+are the phase generator's. With gates inferred under the muxes, the tree
+builder balanced the gated subtrees only to within 80 ps, which cost hold
+buffers by the thousand and the gates' own enable timing.
+
+Clock tree
+~~~~~~~~~~
+
+Each level's tree is built at SS from its clock ports. Under each phase-group
+mux it is one balanced tree of about 2,900 registers in a channel, and the
+four groups come out within a few ps of each other. The SRAMs and the reset
+synchronizers hang on the clock port's own net, ahead of the muxes, so the
+tree would clock them a whole subtree early. They are left off the tree and
+driven instead through chains of small buffers from the port, each chain
+long enough that its sink's clock arrives within about 20 ps of the
+registers' mean at SS. The constraints are read again once the tree is
+built, so that the port budgets count from that mean.
+
+=========================  ===========================  ==========================
+figure, channel at SS      value                        run
+=========================  ===========================  ==========================
+registers' mean arrival    396 ps                       run 9, clock tree
+SRAM and synchronizer      384 to 412 ps (7 to 11       run 9, clock tree
+clocks                     buffers a chain)
+=========================  ===========================  ==========================
+
+The top is twenty times as wide as it is high, and its registers sit in
+clusters beside each channel and at the centre. Handed the phase-group muxes,
+the tree builder copied them out to each cluster and fed the copies by bare
+wires, which put the registers' clocks at about 2.4 ns. The top's clocks are
+therefore distributed by chains of buffers from the clock ports in the
+middle of the south edge: one chain to each channel's clock pin, reset stage
+and synchronizer, and one to a tap buffer for every 350 um stretch of each
+phase group, under which the tree builder makes the local tree. Every chain
+is sized until its registers' mean arrival meets one target per clock at SS.
+A channel's chain ends early by the channel's own latency, which is read from
+the channel's timing view (midway between its shortest and longest clock
+tree path), so that the channel's registers meet the top's.
 
 Shift phases
 ~~~~~~~~~~~~

@@ -10,7 +10,14 @@ set block [ord::get_db_block]
 
 # Fill
 # Decaps go first, so the rows between the cells hold as much of them as fits.
-filler_placement $fill_cells
+# Each Vt has its own implant, so the fill comes in every flavour in use.
+set fill_masters {}
+foreach vt $vt_list {
+    foreach cell $fill_cells {
+        lappend fill_masters [regsub {_[A-Z]+$} $cell _[vt_suffix $vt]]
+    }
+}
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
 check_supplies $block

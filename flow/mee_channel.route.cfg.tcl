@@ -10,6 +10,10 @@ set early_sink_masters {fakeram* fakeregfile* DFFASRHQN*}
 set setup_margin 5
 set hold_margin 15
 
+# Shift hold
+# The pins whose case analysis holds the scan enable constant
+set scan_enable_case {get_ports scan_en}
+
 # Routing
 set clock_min_layer M4
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}

@@ -3,11 +3,19 @@
 # Clock tree
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_delay_buffer BUFx4_ASAP7_75t_L
+set cts_delay_buffer BUFx12f_ASAP7_75t_L
 set cts_root_delay_buffer BUFx8_ASAP7_75t_L
-set early_sink_masters {DFFASRHQN*}
+set early_sink_masters {DFFASRHQN* DFFHQN* mee_channel}
+set clock_ports_tree {clk ring_clk}
+set tap_stretch 350.0
+set chain_margin_ps 10.0
+set chain_stage_ps 25.0
 set setup_margin 5
 set hold_margin 15
+
+# Shift hold
+# The pins whose case analysis holds the scan enable constant
+set scan_enable_case {concat [get_ports scan_en] [get_pins -of_objects [get_nets test_mode_internal] -filter "direction == output"]}
 
 # Routing
 set clock_min_layer M4

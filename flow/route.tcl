@@ -25,9 +25,23 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 100 -congestion_report_file $out_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slacks {SS FF}
+
+# Repair on the routed estimate
+# The clock nets' own routes move the registers' arrivals by a few ps, which
+# reopens hold on short paths at FF.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
+    puts "hold repair stopped: $message"
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corner_slacks {SS FF}
+global_connect
+check_supplies $block
 write_db $out_dir/groute.odb
 
 # Detailed routing
-detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/route_maze.log -verbose 1 \
-    -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/route_maze.log -verbose 1
 write_db $out_dir/route.odb

@@ -70,9 +70,9 @@ $(TOP_OUT)/place.odb: $(TOP_OUT)/place.inputs
 TOP_ROUTE_KIT := flow/corners.tcl flow/mee_top.route.cfg.tcl $(TOP_KIT) $(foreach corner,SS FF,$(CHANNEL_OUT)/mee_channel_$(corner).lib)
 
 $(TOP_OUT)/cts.inputs: $(TOP_OUT)/place.odb FORCE
-	$(call inputs,$(TOP_OUT)/place.odb flow/cts.tcl sdc/mee_top.func.sdc $(TOP_ROUTE_KIT))
+	$(call inputs,$(TOP_OUT)/place.odb flow/top_cts.tcl sdc/mee_top.func.sdc $(TOP_ROUTE_KIT))
 $(TOP_OUT)/cts.odb: $(TOP_OUT)/cts.inputs
-	$(TOP_ENV) $(TOP_OPENROAD) flow/cts.tcl > $(TOP_OUT)/cts.log 2>&1 || (tail -20 $(TOP_OUT)/cts.log; exit 1)
+	$(TOP_ENV) $(TOP_OPENROAD) flow/top_cts.tcl > $(TOP_OUT)/cts.log 2>&1 || (tail -20 $(TOP_OUT)/cts.log; exit 1)
 
 $(TOP_OUT)/hold.inputs: $(TOP_OUT)/cts.odb FORCE
 	$(call inputs,$(TOP_OUT)/cts.odb flow/hold.tcl sdc/mee_top.shift.sdc $(TOP_ROUTE_KIT))

@@ -339,6 +339,48 @@ foreach stage $stages {
 }
 puts "Placed [llength $held] stage flops in [llength $stages] stages"
 
+# Clock muxes
+# Timing-driven placement and repair would resize and clone the phase-group
+# muxes like any other gate, and the tree builder then reaches each copy
+# from the far end of the die. The muxes and the gates that feed them are
+# held as synthesis left them.
+set clock_cells {}
+set registers [dict create]
+foreach register [all_registers] {
+    dict set registers [get_full_name $register] 1
+}
+foreach net [get_nets -of_objects [all_registers -clock_pins]] {
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        if {[dict exists $registers [get_full_name $cell]]} continue
+        lappend clock_cells $cell
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            foreach source [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+                set source_cell [get_cells -of_objects $source]
+                if {![dict exists $registers [get_full_name $source_cell]]} {
+                    lappend clock_cells $source_cell
+                }
+            }
+        }
+    }
+}
+set clock_cells [lsort -unique $clock_cells]
+set_dont_touch $clock_cells
+puts "Clock muxes and their gates held: [llength $clock_cells]"
+
+# The muxes stand beside the clock port, so that each group's tree starts at
+# the die's centre and spreads both ways, rather than from wherever the
+# muxes' data inputs would pull them.
+set clock_box [[$block findBTerm clk] getBBox]
+set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+set clock_y [[[lindex $south_rows end] getBBox] yMin]
+foreach cell $clock_cells {
+    set inst [sta::sta_to_db_inst $cell]
+    $inst setLocation $clock_x $clock_y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+}
+
 # Global placement
 # The north strip is kept for the port buffers while the logic is placed.
 set north_strip [odb::dbBlockage_create $block [$core xMin] $channel_north [$core xMax] [$core yMax]]
@@ -416,6 +458,9 @@ foreach controls $test_controls {
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+
+# The tree builder reconnects the muxes' inputs, so the hold ends here
+unset_dont_touch [lsort -unique $clock_cells]
 write_db $out_dir/place.odb
 
 # Timing at the slow corner

@@ -89,3 +89,53 @@ tree, global routing or a GDS.
      -
      -
      - :doc:`06_top_stages`
+   * - 8
+     - channel
+     - clock tree and repair, with 140 inferred clock gates
+     - +1.3 (after repair)
+     - 0
+     - -24 at FF after 13,310 hold buffers
+     -
+     -
+     -
+     - :doc:`07_channel_clock_tree`
+   * - 9
+     - channel
+     - clock tree, shift hold, global route and repair, no clock gates
+     - +5.3 (global route)
+     - 0
+     - +33 at SS, +10.9 at FF (global route)
+     - 0
+     -
+     - 21,346 (55%) after the tree
+     - :doc:`07_channel_clock_tree`
+   * - 10
+     - both
+     - coverage (RTL), channel mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`08_coverage`
+   * - 11
+     - top
+     - clock tree trials on the channel's clock-tree views
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`09_top_clock_tree`
+   * - 12
+     - channel
+     - GDS and full sign-off (SIGNOFF FAIL, every miss in signoff/pending)
+     - -12.0 (sign-off, SS)
+     - -0.053
+     - -2.8 at FF (sign-off)
+     - 0
+     - 0 judged (31,400 markers in rules that stock blocks break)
+     - 13,624 (55.7%)
+     - :doc:`10_channel_first_pass`

@@ -75,8 +75,9 @@ set_false_path -hold -to [get_ports {ring_out_valid ring_out_data*}]
 
 # Scan ports
 # Phase 0 samples the chain inputs and the outputs change after phase 3. The
-# tester and the top's scan wiring get a quarter of the frame.
-set_input_delay -clock shift_clk0 -max 2500 [get_ports scan_in*]
-set_input_delay -clock shift_clk0 -min 10 [get_ports scan_in*]
-set_output_delay -clock shift_clk3 -max 2500 [get_ports scan_out*]
-set_output_delay -clock shift_clk3 -min 10 [get_ports scan_out*]
+# tester and the top's scan wiring get a quarter of the frame, counted from
+# each phase's mean arrival at the registers like the other ports.
+set_input_delay {*}[at_mean_arrival shift_clk0] -max 2500 [get_ports scan_in*]
+set_input_delay {*}[at_mean_arrival shift_clk0] -min 10 [get_ports scan_in*]
+set_output_delay {*}[at_mean_arrival shift_clk3] -max 2500 [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival shift_clk3] -min 10 [get_ports scan_out*]

@@ -66,11 +66,12 @@ set_false_path -hold -to [get_ports {ring_out_valid ring_out_data*}]
 
 # Scan ports and frame control
 # Phase 0 samples the chain inputs and the outputs change after phase 3, and
-# shift_run is sampled on the falling edge of test_clk. The tester gets 2 ns.
-set_input_delay -clock shift_clk0 -max 2000 [get_ports scan_in*]
-set_input_delay -clock shift_clk0 -min 0 [get_ports scan_in*]
-set_output_delay -clock shift_clk3 -max 2000 [get_ports scan_out*]
-set_output_delay -clock shift_clk3 -min 0 [get_ports scan_out*]
+# shift_run is sampled on the falling edge of test_clk. The tester gets 2 ns,
+# counted from each phase's mean arrival at the registers.
+set_input_delay {*}[at_mean_arrival shift_clk0] -max 2000 [get_ports scan_in*]
+set_input_delay {*}[at_mean_arrival shift_clk0] -min 0 [get_ports scan_in*]
+set_output_delay {*}[at_mean_arrival shift_clk3] -max 2000 [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival shift_clk3] -min 0 [get_ports scan_out*]
 set_input_delay -clock test_clk -max 400 [get_ports shift_run]
 set_input_delay -clock test_clk -min 0 [get_ports shift_run]
 

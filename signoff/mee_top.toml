@@ -99,6 +99,11 @@ model = ["sram/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["sram/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a chain passes to the next shift phase, placed by the flow"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -17,25 +17,33 @@ The picture is the channel after detailed placement (run 3), drawn by
 SRAMs at the east end, the pad FIFO's register files at the centre under the
 north pin strip.
 
-**The design is not signed off.** The flow ends at placement for both
-levels; clock trees, routing, GDS and the full `signoff run` come next, and
-every check that has not run is listed in `signoff/pending`.
+**The design is not signed off.** This is the first full pass: the channel
+is routed, streamed to GDS and judged by a whole `signoff run`, and every miss
+stands in `signoff/pending` with its figure. The top is taken through the
+same stages on the channel's clock-tree views; see the table for how far.
+
+RTL freeze: commit 800dd65 ("Clock tree, shift hold, routing and finishing
+stages ..."), which brought the last RTL change (rk_idle waits for a request
+taken in the same cycle). The channel's pin order, `flow/mee_channel.pins`,
+is frozen at the same commit. Later RTL changes need a reason from a report,
+a review finding or a failing test.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C), 5% OCV, 30 ps | slack >= 0 | channel +4.2 ps, top +12.8 ps, both at placement | runs 3, 7 |
-| hold at FF, 8 ps | slack >= 0 | not run (no clock tree yet) | |
-| throughput | 1 line per 25 cycles (`bench_line_cycles` <= 25) | 25.00 (exactly 25.0025 over 400 lines) | run 5 |
-| counter-hit data pads | within 32 cycles (`bench_max_pad_latency_cycles`) | 29 | run 5 |
-| SLVT share | at most 25% of cells | channel 0.1%; top 17.6% of its placed cells, 25.2% of its logic without the port buffers | runs 3, 7 |
-| channel size | 27,000 cells planned (limit 54,000, synthesis up to 1.5 times) | 90,050 cells, about 78,000 without buffers | run 1 |
-| top logic | 11,000 cells planned (limit 22,000) | 19,844 at synthesis, 23,816 placed (port buffers apart) | run 7 |
-| channel outline | about 3:1, long side north, 52% utilization | 340.2 x 113.4 um core, 50% | run 3 |
+| core clock, setup at SS (0.63 V, 100 C), 5% OCV, 30 ps | slack >= 0 | channel -12.0 ps on 13 of 24,057 endpoints (routed, sign-off's extraction) | run 12 |
+| hold at FF, 8 ps | slack >= 0 | channel -2.8 ps on 3 endpoints (routed); shift +14.9 ps before routing | runs 9, 12 |
+| throughput | 1 line per 25 cycles (`bench_line_cycles` <= 25) | 25 (channel bench, and the workload fails above 25.00) | runs 10, 12 |
+| counter-hit data pads | within 32 cycles (`bench_max_pad_latency_cycles`) | 29 | run 12 |
+| SLVT share | at most 25% of cells | channel 0.2% (final); top 17.6% at placement | runs 7, 12 |
+| channel size | 27,000 cells planned (limit 54,000, synthesis up to 1.5 times) | 89,076 at synthesis, buffers and ties aside: over the 81,000 | run 12 |
+| channel outline | about 3:1, long side north, 52% utilization | 340.2 x 113.4 um core (die 342.36 x 115.56 um), 53% placed, 56% final | run 12 |
 | top | channels at most 10 um apart, routing to M7 | 7.56 um gaps, 2,799.6 x 137.2 um die | run 7 |
-| static IR | 0.5% in a channel, 1.9% at the top, at simulated peak | not run; rough top estimate 3.2% | run 4 |
-| DRC, LVS, antennas | clean | not run | |
+| static IR, functional | 0.5% in a channel, 1.9% at the top, at simulated peak | channel VDD 1.29%, VSS 1.02% | run 12 |
+| static IR, shift window | same shares | channel 0.16% in windows 0 and 1 (routed); windows 2 and 3 not measured | run 12 |
+| DRC, LVS, antennas | clean | channel DRC and LVS pass (84 of 420 windows drawn by the deck; no LVS deck in the kit, metal traced to pins); the kit has no antenna rules | run 12 |
+| scan | 16 chains a channel, 4 at the top, every chain shifts | channel and whole top shift in netlist simulation at placement and after the channel's clock tree | run 12 |
 
 Figures come from the runs listed in `runs/runs.rst`, each with a record in
 `runs/`.
@@ -49,11 +57,15 @@ models. The ASAP7 platform files are read where `$FLOW_HOME` puts them.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed` (11 steps, 13 minutes from a clean clone with an empty HOME) |
-| `make ci` | model tests, four-state reset check, signoff's design and bench checks of both levels, the channel's mutants, the channel through placement with its early sign-off, floorplan and scan-rule checks, and the top's synthesis with its early sign-off |
+| `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed` (13 steps) |
+| `make ci` | model tests, four-state reset check, signoff's design, bench and coverage checks of both levels, the channel's mutants, the channel through placement with its early sign-off, floorplan and scan-rule checks, and the top's synthesis with its early sign-off |
 | `make place LEVEL=mee_channel` | the channel through synthesis, floorplan, scan swap, grid and placement with stitching |
-| `make abstract top-synth top-floorplan top-scan top-pdn top-place` | the top on the channel's abstract |
+| `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, fill and GDS |
+| `make abstract top-synth ... top-final top-gds` | the top on the channel's views (LEF and Liberty of each corner, from the final database by default) |
+| `make handoff` | GDS, netlists, SPEF, DEF, LEF, Liberty, the SDC of each mode and the pin order of both levels in `build/handoff` |
+| `make signoff` | everything from a clean checkout to GDS, `signoff run` of both levels, and the project's own checks below (hours, outside CI) |
 | `make xcheck`, `make scan-rules`, `make shift-sim` | the project's own checks: no unknown control output after reset, chain rules, a shift of every chain through the placed netlist |
+| `make final-checks`, `make shift-ir`, `make final-shift-sim`, `make flat-timing` | the own checks on the final layouts: floorplan targets, clock skew and insertion delay, IR drop of each shift window with maps, netlist shift simulation of all 132 chains through both levels' netlists, and flat timing of the top with its eight channels |
 | `make model` | the Murphi models of the counter channel and the counter stage (outside CI) |
 | `signoff run signoff/mee_channel.toml` | sign-off of a level |
 
