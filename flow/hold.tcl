@@ -29,9 +29,12 @@ unset_case_analysis $scan_enable_pins
 repair_design
 set_case_analysis 1 $scan_enable_pins
 
+# A level may leave the repair out (shift_hold_repair 0)
 report_corner_slacks {FF}
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
-    puts "hold repair stopped: $message"
+if {![info exists shift_hold_repair] || $shift_hold_repair} {
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
+        puts "hold repair stopped: $message"
+    }
 }
 detailed_placement
 check_placement -verbose

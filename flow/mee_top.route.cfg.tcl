@@ -14,10 +14,18 @@ set setup_margin 5
 set hold_margin 15
 
 # Shift hold
+# The top's shift clocks reach its registers through the functional chains
+# and its channels through chains of their own, so shift hold missed by up
+# to 1.3 ns. Repair put 9,550 buffers in and the global route then
+# overflowed, so the top leaves the repair to the next pass.
+set shift_hold_repair 0
 # The pins whose case analysis holds the scan enable constant
 set scan_enable_case {concat [get_ports scan_en] [get_pins -of_objects [get_nets test_mode_internal] -filter "direction == output"]}
 
 # Routing
+# The top's hold misses come from its clock distribution (run 13), and
+# repair at global route would only add buffers to them.
+set route_repair 0
 set clock_min_layer M4
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 

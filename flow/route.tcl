@@ -29,15 +29,18 @@ report_corner_slacks {SS FF}
 # Repair on the routed estimate
 # The clock nets' own routes move the registers' arrivals by a few ps, which
 # reopens hold on short paths at FF.
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
-    puts "hold repair stopped: $message"
+# A level may leave it out (route_repair 0).
+if {![info exists route_repair] || $route_repair} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
+        puts "hold repair stopped: $message"
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    report_corner_slacks {SS FF}
 }
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_corner_slacks {SS FF}
 global_connect
 check_supplies $block
 write_db $out_dir/groute.odb
