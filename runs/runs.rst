@@ -139,3 +139,13 @@ tree, global routing or a GDS.
      - 0 judged (31,400 markers in rules that stock blocks break)
      - 13,624 (55.7%)
      - :doc:`10_channel_first_pass`
+   * - 13
+     - top
+     - clock distribution and repair, on the channel's clock-tree views
+     - -831 (after repair)
+     - -31.8
+     - -162 at FF (func), -1,304 at FF (shift)
+     -
+     -
+     -
+     - :doc:`11_top_first_pass`

@@ -19,8 +19,10 @@ north pin strip.
 
 **The design is not signed off.** This is the first full pass: the channel
 is routed, streamed to GDS and judged by a whole `signoff run`, and every miss
-stands in `signoff/pending` with its figure. The top is taken through the
-same stages on the channel's clock-tree views; see the table for how far.
+stands in `signoff/pending` with its figure. The top has its clock
+distribution on the channel's clock-tree views, but its hold misses are
+large and its global route had not converged when this pass ended, so it has
+no routed database, GDS or sign-off run yet (run 13).
 
 RTL freeze: commit 800dd65 ("Clock tree, shift hold, routing and finishing
 stages ..."), which brought the last RTL change (rk_idle waits for a request
@@ -40,10 +42,11 @@ a review finding or a failing test.
 | channel size | 27,000 cells planned (limit 54,000, synthesis up to 1.5 times) | 89,076 at synthesis, buffers and ties aside: over the 81,000 | run 12 |
 | channel outline | about 3:1, long side north, 52% utilization | 340.2 x 113.4 um core (die 342.36 x 115.56 um), 53% placed, 56% final | run 12 |
 | top | channels at most 10 um apart, routing to M7 | 7.56 um gaps, 2,799.6 x 137.2 um die | run 7 |
+| top timing | setup and hold met in every mode | after its clock distribution: setup -831 ps (chain inputs into the ring clock's flops; the event log at -200 ps), hold -162 ps at FF and -1,304 ps in shift | run 13 |
 | static IR, functional | 0.5% in a channel, 1.9% at the top, at simulated peak | channel VDD 1.29%, VSS 1.02% | run 12 |
 | static IR, shift window | same shares | channel 0.16% in windows 0 and 1 (routed); windows 2 and 3 not measured | run 12 |
 | DRC, LVS, antennas | clean | channel DRC and LVS pass (84 of 420 windows drawn by the deck; no LVS deck in the kit, metal traced to pins); the kit has no antenna rules | run 12 |
-| scan | 16 chains a channel, 4 at the top, every chain shifts | channel and whole top shift in netlist simulation at placement and after the channel's clock tree | run 12 |
+| scan | 16 chains a channel, 4 at the top, every chain shifts | the channel's 16 chains shift through its final netlist; all 132 shift through the whole top at placement and with the channel's clock-tree netlist | run 12 |
 
 Figures come from the runs listed in `runs/runs.rst`, each with a record in
 `runs/`.
