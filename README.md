@@ -12,7 +12,7 @@ rebuilds a bad device from parity, and returns tampered lines as poison.
 
 ![The channel after detailed placement](doc/images/channel_placed.png)
 
-The picture is the channel after detailed placement (run 3), drawn by
+The picture is the channel after detailed placement (run 12), drawn by
 `scripts/layout_image.py` from the placement's box list: the counter and tag
 SRAMs at the east end, the pad FIFO's register files at the centre under the
 north pin strip.
