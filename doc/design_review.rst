@@ -61,8 +61,9 @@ First review
      - Bumps are several source points on the M9 straps under each pad, the
        M8/M9 straps are wide, and the split is 0.5% in a channel and 1.9% at
        the top.
-     - signoff ir at both levels and the shift-window IR script, not run
-       yet (the flow ends at placement)
+     - signoff ir on the routed channel: 1.29% against its 0.5%, so the
+       channel's grid needs denser straps (run 12); the top's IR has not run on
+       a routed top yet
    * - R6
      - A read of line L accepted 17 cycles after a write of L gets the old line
        from memory and returns a clean line as poison.
