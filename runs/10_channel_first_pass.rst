@@ -110,9 +110,14 @@ What the misses need:
   the event queue's entry_code bit 2 is compared against it.
 - structure: the lockup latches are now listed under [[allow]]; not run again.
 
-Not run on this database: the hold ECO, the channel's IR for the shift
-window (the script gave an unphysical power in windows 2 and 3 on the routed
-database, see the README), and the clock report in shift mode passes only at
-capture and func (shift_clk0 skew 184 ps at SS, 129 ps at FF, against the
+The project's shift-window IR script first gave kilowatts in windows 2 and
+3 on the routed database: OpenSTA kept its ideal clock pins after the clocks
+were deleted, and their internal power read a freed clock's slew. With the
+clocks propagated first, the four windows draw 10.4 to 13.3 mW and drop 0.13
+to 0.16% at 1.25 times that power, within the channel's share. The netlist
+shift simulation passes every chain through the final netlist.
+
+Not run on this database: the hold ECO. The clock report in shift mode fails
+where func and capture pass (shift_clk0 skew 184 ps at SS, 129 ps at FF, against the
 project's 100 ps, because the ring clock's 32 flops are on their own short
 tree).

@@ -155,7 +155,12 @@ foreach pin $outputs {
     }
 }
 
-# From here on every activity is set by hand, so the clocks go.
+# From here on every activity is set by hand, so the clocks go. OpenSTA keeps
+# its list of ideal clock pins when a clock is deleted, and the internal power
+# of those pins then reads the slew of the freed clock, which gave kilowatts
+# and more on the routed channel. Propagating the clocks first empties that
+# list, and the clock pins get their real slews instead of an ideal zero.
+set_propagated_clock [all_clocks]
 delete_clock -all
 
 # Activities
@@ -322,9 +327,14 @@ foreach k {0 1 2 3} {
     # Power for the solver
     # analyze_power_grid adds a user power to the instance's own, so each
     # instance gets a quarter of its power on top, and each channel 1.25
-    # times its own run's power.
+    # times its own run's power. A standard cell above 1 mW comes from a
+    # broken table lookup, so the run stops there.
     foreach inst [get_cells *] {
-        set extra [expr {($power_scale - 1.0) * [lindex [sta::instance_power $inst $scene] 3]}]
+        set power [lindex [sta::instance_power $inst $scene] 3]
+        if {$power > 1e-3 && [string match *_ASAP7_* [get_property $inst ref_name]]} {
+            error [format "window %d: %s (%s) draws %.3g W" $k [get_full_name $inst] [get_property $inst ref_name] $power]
+        }
+        set extra [expr {($power_scale - 1.0) * $power}]
         psm::set_inst_power [sta::sta_to_db_inst $inst] $scene $extra
     }
     if {[info exists channel_master]} {

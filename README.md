@@ -44,12 +44,13 @@ a review finding or a failing test.
 | top | channels at most 10 um apart, routing to M7 | 7.56 um gaps, 2,799.6 x 137.2 um die | run 7 |
 | top timing | setup and hold met in every mode | after its clock distribution: setup -831 ps (chain inputs into the ring clock's flops; the event log at -200 ps), hold -162 ps at FF and -1,304 ps in shift | run 13 |
 | static IR, functional | 0.5% in a channel, 1.9% at the top, at simulated peak | channel VDD 1.29%, VSS 1.02% | run 12 |
-| static IR, shift window | same shares | channel 0.16% in windows 0 and 1 (routed); windows 2 and 3 not measured | run 12 |
+| static IR, shift window | same shares, at 1.25 times each 2.5 ns window's power | routed channel 0.16% at worst (window 0, map below); top after its clock distribution 1.41% against 2.375% (window 3) | runs 12, 13 |
 | DRC, LVS, antennas | clean | channel DRC and LVS pass (84 of 420 windows drawn by the deck; no LVS deck in the kit, metal traced to pins); the kit has no antenna rules | run 12 |
 | scan | 16 chains a channel, 4 at the top, every chain shifts | the channel's 16 chains shift through its final netlist; all 132 shift through the whole top at placement and with the channel's clock-tree netlist | run 12 |
 
 Figures come from the runs listed in `runs/runs.rst`, each with a record in
-`runs/`.
+`runs/`. The map of the channel's worst shift window, drawn by
+`scripts/ir_map.py`, is `doc/images/ir_shift_channel.png`.
 
 ## Using the repository
 
