@@ -94,7 +94,10 @@
       "+test=channels +seed=4",
       "+test=reset +seed=5",
       "+test=test_mode +seed=6",
-      "+test=registers +seed=7"
+      "+test=registers +seed=7",
+      "+test=scan_pause +seed=8",
+      "+test=clock_stop +seed=9",
+      "+test=log_pop +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -230,6 +230,14 @@ register that the packet names. The host therefore reads a register with two
 packets. Writes to an unknown address do nothing; reads of one return 0.
 Packet framing restarts at ring reset.
 
+The top takes one register write at a time into its core domain. While
+``clk`` runs, a write crosses within about three ``ring_clk`` cycles of its
+last byte, long before the next packet can end. If ``clk`` is stopped, a write
+packet to node 0 whose last byte arrives before the previous write has crossed
+is dropped, and the previous write is performed once ``clk`` runs again.
+Nothing reports the dropped write. While ``clk`` is stopped the host should
+therefore send at most one write to node 0.
+
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -259,11 +267,13 @@ capture register, and a round-robin arbiter moves one event per cycle into the
 log, so events of one channel stay in order while events of different channels
 within 8 cycles of each other may be logged in either order. An event that
 finds its channel's capture register still busy, or the log full, is dropped
-and sets overflow. An empty log reads only the overflow bit at 0x10 and 0 at
-0x11, and a pop of an empty log only clears overflow. A counter clear takes
-effect in the cycle after the write. A core reset clears the key registers,
-the event log and the counters. The counters count the channels' events:
-reads are codes 1 and 2, writes 3 and 4, hits 1 and 3, misses 2 and 4.
+and sets overflow. A pop frees the head entry in the cycle it is performed, so
+an event that reaches a full log in that cycle is logged and does not set
+overflow. An empty log reads only the overflow bit at 0x10 and 0 at 0x11, and
+a pop of an empty log only clears overflow. A counter clear takes effect in
+the cycle after the write. A core reset clears the key registers, the event
+log and the counters. The counters count the channels' events: reads are codes
+1 and 2, writes 3 and 4, hits 1 and 3, misses 2 and 4.
 
 Channel registers (node 1 + c)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

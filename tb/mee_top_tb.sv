@@ -23,6 +23,7 @@ module mee_top_tb;
     logic ring_clk = 1'b0;
     logic test_clk = 1'b0;
     bit clocks_on = 1'b1;
+    bit core_clock_on = 1'b1;
     logic rst_n = 1'b0;
     logic ring_rst_n = 1'b0;
     logic test_mode = 1'b0;
@@ -1001,6 +1002,164 @@ module mee_top_tb;
         wait_all_idle(3000);
     endtask
 
+    // scan_en high and low again with the functional clocks stopped and shift_run low
+    task automatic scan_enable_pulse(int frames);
+        clocks_on = 0;
+        #(20.0);
+        scan_en = 1'b1;
+        #(test_period * 4.0 * frames);
+        scan_en = 1'b0;
+        #(10.0);
+        clocks_on = 1;
+    endtask
+
+    // No frame runs while shift_run is low, so a scan_en pulse in capture mode clocks no
+    // register. Traffic, ring packets and a register write held in its crossing go on after it.
+    task automatic run_scan_pause();
+        logic [31:0] value;
+        int packet;
+        traffic_on = 0;
+        wait_all_idle(3000);
+        while (host.busy()) begin
+            @(posedge ring_clk);
+        end
+        ring_cycles(12);
+
+        // Test entry clears the keys, the counters and the log
+        for (int c = 0; c < CHANNELS; c++) begin
+            agents[c].quiet_checks = 0;
+            agents[c].reset_assert();
+        end
+        for (int n = 0; n < 9; n++) begin
+            host.forget(4'(n));
+        end
+        clear_counts();
+        @(negedge clk);
+        test_mode = 1'b1;
+        cycles(60);
+        for (int c = 0; c < CHANNELS; c++) begin
+            agents[c].reset_release();
+        end
+        check_cleared(32'hffffffff);
+        load_keys(random_key(), random64());
+
+        // Pause in mid-traffic with register reads on the ring
+        traffic_on = 1;
+        cycles(300);
+        void'(host.post_read(4'd0, REG_ID, ID_VALUE, 32'hffffffff));
+        void'(host.post_read(4'd0, REG_STATUS, 32'h1, 32'hffffffff));
+        ring_cycles($urandom_range(10, 1));
+        scan_enable_pulse($urandom_range(16, 8));
+        cycles(300);
+        traffic_on = 0;
+        wait_all_idle(3000);
+        check_counters();
+
+        // Pause right after the ring head takes the last byte of a counter clear, before
+        // the core domain has seen it
+        packet = host.post_write(4'd0, REG_CLEAR, $urandom);
+        while (!host.last_byte.exists(packet) || host.last_byte[packet] < 5) begin
+            @(host.sampled);
+        end
+        scan_enable_pulse($urandom_range(16, 8));
+        host.wait_packet(packet);
+        cycles(10);
+
+        // Every counter cleared, keys still valid
+        clear_counts();
+        check_counters();
+        read_register(4'd0, REG_STATUS, 32'h1, 32'hffffffff, value);
+    endtask
+
+    // With clk stopped and ring_clk running, the top holds the first write to node 0 and
+    // drops the next one
+    task automatic run_clock_stop();
+        logic [31:0] value;
+        int c = $urandom_range(CHANNELS - 1);
+        logic [33:0] second = line_of(traffic_base[c], 2);
+
+        // Counts in every channel and two events of one channel in the log
+        host.write(4'd0, REG_CLEAR, $urandom);
+        clear_counts();
+        traffic_on = 1;
+        cycles(300);
+        traffic_on = 0;
+        wait_all_idle(3000);
+        void'(agents[c].push(OP_BAD, line_of(traffic_base[c], 1)));
+        void'(agents[c].push(OP_BAD, second));
+        wait_all_idle(3000);
+        cycles(20);
+        while (host.busy()) begin
+            @(posedge ring_clk);
+        end
+
+        // A pop and then a clear while clk is stopped low
+        core_clock_on = 0;
+        #(5.0);
+        void'(host.post_write(4'd0, REG_EVENT_POP, $urandom));
+        host.wait_packet(host.post_write(4'd0, REG_CLEAR, $urandom));
+        ring_cycles($urandom_range(8, 2));
+        core_clock_on = 1;
+        cycles(20);
+
+        // Pop performed, clear dropped
+        read_register(4'd0, REG_EVENT_HEAD, {1'b1, 1'b0, 3'(c), EVT_BAD_OP, 21'h0, second[33:32]}, 32'hffffffff,
+                      value);
+        read_register(4'd0, REG_EVENT_ADDR, second[31:0], 32'hffffffff, value);
+        check_counters();
+
+        // With clk running, a pop and a clear back to back are both performed
+        host.gap_pct = 0;
+        void'(host.post_write(4'd0, REG_EVENT_POP, $urandom));
+        host.wait_packet(host.post_write(4'd0, REG_CLEAR, $urandom));
+        host.gap_pct = 20;
+        cycles(10);
+        clear_counts();
+        read_register(4'd0, REG_EVENT_HEAD, 32'h0, 32'hffffffff, value);
+        check_counters();
+    endtask
+
+    // An event offered in each of 24 cycles around a pop of a full log. Whether it is dropped
+    // before the pop, logged with it or logged after it, overflow must read 0 afterwards.
+    task automatic run_log_pop();
+        logic [31:0] value;
+        int c = $urandom_range(CHANNELS - 1);
+        int d = (c + 1 + $urandom_range(CHANNELS - 2)) % CHANNELS;
+
+        // Sixteen events fill the log
+        for (int i = 0; i < 16; i++) begin
+            void'(agents[c].push(OP_BAD, line_of(traffic_base[c], i)));
+        end
+        wait_all_idle(3000);
+        cycles(20);
+
+        // No gaps between ring bytes, so the pop crosses at a fixed time after its fifth byte
+        host.gap_pct = 0;
+        for (int offset = 0; offset < 24; offset++) begin
+            int packet;
+
+            // The last try left 15 or 16 entries, so two more events fill the log and set overflow
+            for (int i = 0; i < 2; i++) begin
+                void'(agents[c].push(OP_BAD, line_of(traffic_base[c], 16 + 2 * offset + i)));
+            end
+            wait_all_idle(3000);
+            cycles(20);
+            read_register(4'd0, REG_EVENT_HEAD, 32'hc0000000, 32'hc0000000, value);
+
+            // Pop, and an event from another channel offset cycles after the pop's fifth byte
+            packet = host.post_write(4'd0, REG_EVENT_POP, $urandom);
+            while (!host.last_byte.exists(packet) || host.last_byte[packet] < 4) begin
+                @(host.sampled);
+            end
+            void'(agents[d].push(OP_BAD, line_of(traffic_base[d], offset), '0, 0, agents[d].cycle + offset));
+            host.wait_packet(packet);
+            wait_all_idle(3000);
+            cycles(20);
+            read_register(4'd0, REG_EVENT_HEAD, 32'h80000000, 32'hc0000000, value);
+        end
+        host.gap_pct = 20;
+    endtask
+
     // Power-up, the run, and the verdict
     initial begin
         string test = "workload";
@@ -1032,7 +1191,7 @@ module mee_top_tb;
         fork
             forever begin
                 #(clk_period / 2.0);
-                clk = clocks_on ? ~clk : 1'b0;
+                clk = (clocks_on && core_clock_on) ? ~clk : 1'b0;
             end
             begin
                 #(ring_period * $urandom_range(99) / 100.0);
@@ -1085,6 +1244,9 @@ module mee_top_tb;
                 "channels": run_channels();
                 "reset": run_reset();
                 "test_mode": run_test_mode();
+                "scan_pause": run_scan_pause();
+                "clock_stop": run_clock_stop();
+                "log_pop": run_log_pop();
                 default: fail($sformatf("unknown test %s", test));
             endcase
 
