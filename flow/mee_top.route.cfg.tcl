@@ -37,10 +37,7 @@ set slew_margin 20
 set scan_enable_case {concat [get_ports scan_en] [get_pins -of_objects [get_nets test_mode_internal] -filter "direction == output"]}
 
 # Routing
-# Repair on the global route's estimate started from -190.9 ps on 3,502
-# setup endpoints and had not finished its first pass after seven minutes
-# (run 20), so the top goes from global to detailed routing directly.
-set route_repair 0
+set route_hold_margin 10
 set clock_min_layer M4
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 

@@ -376,9 +376,14 @@ foreach source [concat $clock_ports_tree {0 1 2 3}] {
         lappend tree_buffers [new_buffer $cts_root_buffer ${source}_tree_root $x $y [$bterm getNet] $root_net]
         set name $source
     } else {
-        set root_net [dict get $phase_nets $source]
-        lassign [iterm_location [$root_net getFirstOutput]] x y
+        set phase_net [dict get $phase_nets $source]
+        lassign [iterm_location [$phase_net getFirstOutput]] x y
         set name shift_clk$source
+        # The phase's clock gate is an ICGx1, which gave the first tree
+        # buffers 334 to 411 ps of slew (run 21), so a root buffer stands
+        # beside it as at the ports.
+        set root_net [new_clock_net ${name}_tree_root_net]
+        lappend tree_buffers [new_buffer $cts_root_buffer ${name}_tree_root $x $y $phase_net $root_net]
     }
     set indexes {}
     for {set index 0} {$index < $channel_count} {incr index} {
@@ -616,6 +621,17 @@ foreach port $clock_ports_tree {
     dict set targets $port [expr {$total / $channel_count}]
     puts "$port: target [format %.1f [dict get $targets $port]] ps at SS"
 }
+
+# In shift mode the taps of both port clocks take the same phase, so a chain
+# link between a ring_clk flop and a clk flop saw the difference of the two
+# targets as skew, up to -135 ps of shift hold at SS (run 21). Every tap is
+# therefore sized to the latest target. ring_clk's 10 ns period has room for
+# the extra latency, and its port budgets follow the mean arrival.
+set shared_target [tcl::mathfunc::max {*}[dict values $targets]]
+dict for {port target} $targets {
+    dict set targets $port $shared_target
+}
+puts "shared target [format %.1f $shared_target] ps at SS"
 
 # Chain sinks
 # Each stretch's feed is one buffer after its leaf. Every tap and raw tap

@@ -381,6 +381,16 @@ foreach cell $clock_cells {
     lappend held $inst
 }
 
+# Tie cells
+# Synthesis leaves one tie cell of each kind for the whole top, and the high
+# one reached reset stages and channel pins across the die with a 10 ns slew
+# (run 21), so each load gets a tie cell of its own beside it.
+foreach {cell port} {TIEHIx1 H TIELOx1 L} {
+    set name ${cell}_ASAP7_75t_[vt_suffix [lindex $vt_list 0]]
+    set library [get_name [get_property [lindex [get_lib_cell $name] 0] library]]
+    repair_tie_fanout -separation 0.5 $library/$name/$port
+}
+
 # Global placement
 # The north strip is kept for the port buffers while the logic is placed.
 set north_strip [odb::dbBlockage_create $block [$core xMin] $channel_north [$core xMax] [$core yMax]]

@@ -6,10 +6,14 @@ design = "designs/mee_top.json"
 # standard hour (run 16), so every time-out is tripled.
 patience = 3
 
+# The build folder of the top (-D top=... judges another)
+[vars]
+top = "build/mee_top"
+
 [files]
-synth = "build/mee_top/synth.v"
-odb = "build/mee_top/final.odb"
-gds = "build/mee_top/final.gds"
+synth = "$top/synth.v"
+odb = "$top/final.odb"
+gds = "$top/final.gds"
 
 # Drivers and loads: the controller's and the host's BUFx2, and 2 fF of load
 [[timing.port]]
