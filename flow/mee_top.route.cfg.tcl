@@ -22,6 +22,9 @@ set tap_width 175.0
 set tap_stages_start 9
 set chain_stage_ps 25.0
 set chain_spacing_um 100.0
+# About 125 ps at SS, the gap between the channels' shift port registers and
+# the top's taps in run 22's sign-off, at 17 to 25 ps a compact stage
+set phase_feed_stages 7
 set setup_margin 5
 set hold_margin 15
 # With one tree per clock, hold misses come from the paths between the

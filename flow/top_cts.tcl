@@ -420,6 +420,20 @@ proc feed_net {port stretch} {
     return [dict get $::feeds $port $stretch]
 }
 
+# Phase feeds
+# In run 22's sign-off a channel's port registers took each phase about
+# 125 ps after the top's taps, so every controller input needed hold buffers
+# in shift, which then sat in its functional setup path. Each stretch's mux
+# copies therefore take the phase through a chain of phase_feed_stages
+# buffers from its leaf.
+set phase_feeds {}
+proc phase_feed {phase stretch} {
+    if {![dict exists $::phase_feeds $phase $stretch]} {
+        dict set ::phase_feeds $phase $stretch [new_clock_net shift_clk${phase}_stretch_${stretch}_feed]
+    }
+    return [dict get $::phase_feeds $phase $stretch]
+}
+
 # Mux copies
 # Every mux cone is copied for each tap and placed at its stretch's leaf,
 # where the functional feed and the phase's leaf meet. The copy drives the
@@ -452,7 +466,7 @@ proc copy_cone {cone output feed stretch suffix} {
             if {[lindex $kind 0] eq "func"} {
                 $copy_pin connect $feed
             } elseif {[lindex $kind 0] eq "shift"} {
-                $copy_pin connect [dict get $::leaves shift_clk[lindex $kind 1] $stretch]
+                $copy_pin connect [phase_feed [lindex $kind 1] $stretch]
             } elseif {[$pin getNet] eq "NULL"} {
                 continue
             } elseif {[dict exists $inner_nets [[$pin getNet] getName]]} {
@@ -642,6 +656,13 @@ dict for {port by_stretch} $feeds {
         set leaf [dict get $leaves $port $stretch]
         set location [iterm_location [$leaf getFirstOutput]]
         build_chain $leaf $feed $location $location ${port}_stretch_${stretch}_feed 1
+    }
+}
+dict for {phase by_stretch} $phase_feeds {
+    dict for {stretch feed} $by_stretch {
+        set leaf [dict get $leaves shift_clk$phase $stretch]
+        set location [iterm_location [$leaf getFirstOutput]]
+        build_chain $leaf $feed $location $location shift_clk${phase}_stretch_${stretch}_feed $phase_feed_stages
     }
 }
 set chains {}

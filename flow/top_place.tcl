@@ -384,8 +384,10 @@ foreach cell $clock_cells {
 # Tie cells
 # Synthesis leaves one tie cell of each kind for the whole top, and the high
 # one reached reset stages and channel pins across the die with a 10 ns slew
-# (run 21), so each load gets a tie cell of its own beside it.
-foreach {cell port} {TIEHIx1 H TIELOx1 L} {
+# (run 21), so each load gets a tie cell of its own beside it. The low tie
+# goes first, because run after the high one's repair it split nothing (run
+# 22).
+foreach {cell port} {TIELOx1 L TIEHIx1 H} {
     set name ${cell}_ASAP7_75t_[vt_suffix [lindex $vt_list 0]]
     set library [get_name [get_property [lindex [get_lib_cell $name] 0] library]]
     repair_tie_fanout -separation 0.5 $library/$name/$port
