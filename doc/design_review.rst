@@ -617,3 +617,38 @@ stage.
      - the tap chains are still compact and the channels' own trees are
        compact, so the two track each other, but the spread between taps at
        FF is not yet measured on the routed top
+
+Status after run 22
+-------------------
+
+Run 22 rebuilt the top from placement on run 21's grid. It added a root
+buffer after each phase's clock gate (R17), sized every tap to one target
+for both port clocks, split the high tie cell per load and repaired hold on
+the global route's estimate. Sign-off's shift hold went from -135.5 to
+-78.9 ps at SS, and setup from -225.4 to -175.8 ps (runs 21 and 22). One new
+finding came out of the shift hold reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - #
+     - finding
+     - what follows
+   * - R24
+     - New. In shift mode the controller ports keep their functional
+       budgets, counted from the top's register at the phase's mean
+       arrival, but a channel captures them on its own phase tree about
+       125 ps later at SS (sign-off of run 22: the phase pin 163 ps before
+       the reference register and 288 ps of library hold time). The shift
+       hold stage therefore puts two to four BUFx2 hold buffers on every
+       controller input, and those buffers sit in the functional setup path
+       too. Run 21's worst setup path, at -225 ps, carried four of them
+       (110 ps).
+     - fix: a chain of seven buffers ahead of each stretch's mux copies on
+       the phase side. Run 23, built to the shift hold stage only, needed
+       1,162 shift hold buffers instead of 10,348, closed shift hold there
+       (+18.9 ps at SS, +15.0 ps at FF), and its functional setup at SS read
+       -41.0 ps where run 22's hold database read -89.8 ps, and -51.5 ps
+       at global route against -98.2 ps. Not yet routed to the end or judged
+       by sign-off.

@@ -439,8 +439,9 @@ clocks                     buffers a chain)
 The top is twenty times as wide as it is high. Its registers sit beside each
 channel and in the centre, and the channels' clock pins stand 349.9 um apart
 on their south edges. Each of ``clk``, ``ring_clk`` and the four shift phases
-has one balanced binary tree along the south strip, rooted at its port (or,
-for a phase, at the phase generator's gate) in the middle of the die. Its
+has one balanced binary tree along the south strip, rooted at a BUFx24 beside
+its port (or, for a phase, beside the phase generator's gate) in the middle
+of the die. Its
 branches run 700, 350 and 175 um with a BUFx12f every 100 um, so every leaf
 sits under one channel's clock pin with the same wire and the same buffers
 behind it, and each tree runs on its own line of the strip. The centre's
@@ -456,12 +457,19 @@ of its stretch of the die. The phase-group muxes are copied for every tap, a
 piece of one group's flops at most 175 um long, and each copy drives a BUFx24
 under which the tree builder makes the local tree. A tap's functional input
 comes from its stretch's feed through a delay chain, and its shift input from
-the same leaf of the phase's tree. The flops on a raw clock (reset
+the same leaf of the phase's tree through a chain of seven buffers. That
+chain makes up the roughly 125 ps at SS by which a channel's port registers
+take each phase after the top's taps, so that the controller ports need no
+hold buffers in shift mode. The flops on a raw clock (reset
 synchronizers, reset stages and the test-entry counter) get a tap of their
 own in each stretch. Every chain is sized until its flops' mean arrival meets
 the channels' registers at SS, that is the arrival at a channel's pin plus
 the channel's own latency, read from its timing view (midway between its
-shortest and longest clock tree path).
+shortest and longest clock tree path). The channels' ``clk`` registers come
+out at 1,059 ps and their ``ring_clk`` registers at 867 ps, and every tap is
+sized to the later of the two. In shift mode the taps of both clocks take the
+same phase, so a chain link from a ``ring_clk`` flop to a ``clk`` flop would
+otherwise see the whole difference as hold skew.
 
 Two flops of one stretch then share their path down to the feed, a flop and
 its channel down to the leaf, and neighbouring stretches down to their last

@@ -221,11 +221,31 @@ tree, global routing or a GDS.
      - :doc:`14_second_pass`
    * - 21
      - top
-     - run 20's placement with the mux copies ahead of the tap chains; routed, GDS and sign-off
+     - run 20's placement with the mux copies ahead of the tap chains; routed, GDS and sign-off (judged to the end in :doc:`15_top_run22`)
      - -225.4 (sign-off, SS)
      - -171.8
      - -62.0 at FF in func, -135.5 at SS in shift (sign-off)
      - 0
      - 0 judged
-     -
+     - 323,410 with the channels (76%)
      - :doc:`14_second_pass`
+   * - 22
+     - top
+     - run 21's grid with split tie cells, phase root buffers, one tap target and hold repair at global route; routed, GDS and sign-off
+     - -175.8 (sign-off, SS)
+     - -201.5
+     - -48.6 at FF in func, -78.9 at SS in shift (sign-off)
+     - 0
+     - 0 judged
+     - 323,483 with the channels (76%)
+     - :doc:`15_top_run22`
+   * - 23
+     - top
+     - run 22's placement with a chain ahead of each stretch's mux copies on the phase side; stopped in detailed routing (global route -51.5 ps at SS)
+     - -41.0 (after the shift hold stage, func)
+     - -1.9
+     - +15.0 at FF in shift (shift hold stage)
+     -
+     -
+     -
+     - :doc:`15_top_run22`

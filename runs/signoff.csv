@@ -19,12 +19,16 @@ mee_channel,wire_length_um,857186
 mee_top,bench_line_cycles,25
 mee_top,bench_workload_end_ns,6920
 mee_top,bench_workload_start_ns,2621
-mee_top,cell_area_um2,6515.15
+mee_top,cell_area_um2,6746.6
 mee_top,core_area_um2,425399
 mee_top,die_area_um2,428587
-mee_top,hold_slack_ns,-1.66854
+mee_top,excepted_endpoints,2124
+mee_top,exceptions,51
+mee_top,hold_slack_ns,-0.078868
+mee_top,max_delays_ns,1
 mee_top,period_ns,1
-mee_top,power_mw,788.501
-mee_top,setup_slack_ns,-0.118878
+mee_top,power_mw,776.045
+mee_top,setup_slack_ns,-0.17582
 mee_top,synth_cells,22022
-mee_top,wire_length_um,698266
+mee_top,timed_endpoints,55586
+mee_top,wire_length_um,679344

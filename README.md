@@ -17,20 +17,30 @@ The picture is the channel after detailed placement (run 18), drawn by
 SRAMs at the east end, the pad FIFO's register files at the centre under the
 north pin strip.
 
-**The design is not signed off.** Both levels have been built twice from
-synthesis to GDS and judged by whole `signoff run`s, and every miss stands in
-`signoff/pending` with its figure, except the top's run 21, which was
-stopped before its constraint audits ended. In the second pass the channel's run ends
-SIGNOFF OPEN (run 18: size, IR, a few slack, slew and clock-pin misses). The
-top now has one balanced clock tree per clock with the channels' clock pins
-as its leaves (run 21), which took its functional hold misses from 7,029
-endpoints to 194 and its shift hold from -1.7 ns to -0.14 ns. Its run still
-fails on setup and hold at the boundary to the channels (the channels' north
-port budgets need margins for the top's derates), on slew from one shared
-tie cell, on one gate-level bench reading, on IR and on the checks listed in
-`runs/14_second_pass.rst`. The top's clock and shift-hold stages of run 21
-ran by hand with make's commands, in a scratch folder from run 20's
-placement, and its routing, finishing and GDS by hand the same way.
+![The top after detailed placement](doc/images/top_placed_run22.png)
+
+The top after detailed placement (run 22), drawn by the same script: the
+eight channels in a row over the south strip, whose centre holds the key
+unit, the ring head, the event log and the counters.
+
+**The design is not signed off.** Both levels have been built to GDS and
+judged by whole `signoff run`s, and every miss stands in `signoff/pending`
+with its figure. The channel's run 18 ends SIGNOFF OPEN (size, IR, a few
+slack, slew and clock-pin misses). The top's run 21 was judged to the end,
+where its constraint audits passed, and run 22 rebuilt the top from placement
+with the fixes that run 21's reports called for: a tie cell per load, a root
+buffer after each phase's clock gate, one tap target for both port clocks and
+hold repair at global route. Both runs' sign-off failed only on pending rows
+for misses that they no longer have, and those rows are gone. The top still
+fails on setup and hold at the boundary to the channels (review findings R22
+and R24), on slew from the low tie cell, on IR and on the channel's open run,
+as `runs/15_top_run22.rst` describes. Run 23 took the phase-side chain that
+R24 calls for through the shift hold stage, where shift hold closed and
+functional setup at SS rose from -89.8 to -41.0 ps (-51.5 ps at global route,
+against -98.2 ps). The flow now builds it, but no run with it has been routed
+to the end or judged by sign-off. The top's stages of runs 21 and 22 ran by
+hand with make's commands in folders of their own and were then copied into
+the top's build folder.
 
 RTL freeze: commit 800dd65 ("Clock tree, shift hold, routing and finishing
 stages ..."), which brought the last RTL change (rk_idle waits for a request
@@ -45,20 +55,20 @@ combinational bit feeding the synchronizer's first stage.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C), 5% OCV, 30 ps | slack >= 0 | channel -12.0 ps on 3 of 24,059 endpoints; top -225 ps on 3,558 of 13,377 (controller inputs into the channels); flat timing not run on run 21 | runs 18, 21 |
-| hold at FF, 8 ps | slack >= 0 | channel -26.2 ps on 1 endpoint; top -62 ps on 194 endpoints in func (output hold -26.5 ps), -102 ps in shift (-135 ps at SS) | runs 18, 21 |
+| core clock, setup at SS (0.63 V, 100 C), 5% OCV, 30 ps | slack >= 0 | channel -12.0 ps on 3 of 24,059 endpoints; top -175.8 ps on 3,774 of 13,377 (controller inputs into the channels); flat timing -160.5 ps (run 21) and -110.1 ps (run 22) | runs 18, 21, 22 |
+| hold at FF, 8 ps | slack >= 0 | channel -26.2 ps on 1 endpoint; top -48.6 ps on 237 endpoints in func (output hold -23.7 ps), -73.4 ps in shift (-78.9 ps at SS) | runs 18, 22 |
 | throughput | 1 line per 25 cycles (`bench_line_cycles` <= 25) | 25 (channel bench, and the workload fails above 25.00) | runs 10, 18 |
 | counter-hit data pads | within 32 cycles (`bench_max_pad_latency_cycles`) | 29 | run 18 |
-| SLVT share | at most 25% of cells | channel 1.0%, top 14.9% (final) | runs 18, 21 |
+| SLVT share | at most 25% of cells | channel 1.0%, top 14.3% (final) | runs 18, 22 |
 | channel size | 27,000 cells planned (limit 54,000, synthesis up to 1.5 times) | 89,063 at synthesis, buffers and ties aside: over the 81,000 | run 18 |
 | channel outline | about 3:1, long side north, 52% utilization | 340.2 x 113.4 um core (die 342.36 x 115.56 um), 53% placed, 57% final | run 18 |
-| top | channels at most 10 um apart, routing to M7 | 7.56 um gaps, 2,799.6 x 153.1 um die (core 2,798.5 x 152.0 um, 76% used counting the channels), routed on M2 to M7 with no violation | runs 14, 21 |
-| clock trees | the project's 100 ps of spread and 450 ps of insertion | channel clk 362 ps mean insertion, spread 172 ps at SS and 145 ps at FF (one slow leaf in the write buffer), shift_clk0 296 ps; top clk 1,060 ps mean insertion with 191 ps of spread at SS, shift clocks 1,237 to 1,392 ps | runs 18, 21 |
-| static IR, functional | 0.5% in a channel, 1.9% at the top, at simulated peak | channel VDD 0.98%, VSS 1.02%; top VDD 5.80%, VSS 5.48% at the channels' supply pins, with each channel's current loaded on its centre line | runs 18, 21 |
-| static IR, shift window | same shares, at 1.25 times each 2.5 ns window's power | channel 0.19% at worst (window 3); top 1.32% at worst (window 3) against 2.375% | runs 18, 16 |
-| DRC, LVS, antennas | clean | channel DRC and LVS pass; top LVS passes (no LVS deck in the kit, metal traced to pins) and top DRC passes on the 896 windows that the deck drew, where run 16 had 43,110 M5.AUX.3 and 10,800 V6.S.1-2-3 markers at the grid's via stacks; the kit has no antenna rules | runs 18, 21 |
-| scan | 16 chains a channel, 4 at the top, every chain shifts | all 132 chains (722 to 974 flops, 396 lockup latches) shift through both levels' final netlists (load, capture, unload) | runs 18, 21 |
-| mutants | the bars of sign-off | both levels pass | runs 18, 21 |
+| top | channels at most 10 um apart, routing to M7 | 7.56 um gaps, 2,799.6 x 153.1 um die (core 2,798.5 x 152.0 um, 76% used counting the channels), routed on M2 to M7 with no violation | runs 14, 22 |
+| clock trees | the project's 100 ps of spread and 450 ps of insertion | channel clk 362 ps mean insertion, spread 172 ps at SS and 145 ps at FF (one slow leaf in the write buffer), shift_clk0 296 ps; top clk 1,035 ps and ring_clk 1,055 ps mean insertion with 159 ps of spread at SS, shift clocks 1,127 to 1,285 ps | runs 18, 22 |
+| static IR, functional | 0.5% in a channel, 1.9% at the top, at simulated peak | channel VDD 0.98%, VSS 1.02%; top VDD 5.80%, VSS 5.48% at the channels' supply pins, with each channel's current loaded on its centre line | runs 18, 22 |
+| static IR, shift window | same shares, at 1.25 times each 2.5 ns window's power | channel 0.19% at worst (window 3); top 0.98% at worst (window 3) against 2.375% | runs 18, 22 |
+| DRC, LVS, antennas | clean | channel DRC and LVS pass; top LVS passes (no LVS deck in the kit, metal traced to pins) and top DRC passes in the judged rules on the 896 windows that the deck drew; the kit has no antenna rules | runs 18, 22 |
+| scan | 16 chains a channel, 4 at the top, every chain shifts | all 132 chains (724 to 974 flops, 396 lockup latches) shift through both levels' final netlists (load, capture, unload) | runs 18, 22 |
+| mutants | the bars of sign-off | both levels pass; the top's survivors are down to two in the phase generator | runs 18, 22 |
 
 Figures come from the runs listed in `runs/runs.rst`, each with a record in
 `runs/`. The maps of each level's worst shift window, drawn by
