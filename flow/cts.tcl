@@ -172,49 +172,6 @@ foreach inst $tree_buffers {
 }
 puts "$split_count tree buffers split, $moved_count loads moved to a buffer on their side of a macro"
 
-# Leaf parents at their loads' centre
-# In the hold-margin trial on run 25's placement the last level of the tree
-# sat up to 101 um from its leaves (77 of 1,753 tree buffers more than 60 um
-# from their driver, all on the east half beside the counter SRAMs). One
-# write-path leaf took 95 ps at FF on its input wire alone, so its registers
-# saw their clock about 100 ps after the channel's mean, and the hold
-# buffers that this asked for on the shared write-data nets cost the counter
-# cache's fill registers up to 220 ps of setup at SS. Each buffer that drives
-# leaves moves to the centre of its leaves, and the legalizer then finds it
-# a site.
-set parents [dict create]
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    set driver {}
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver ne {} && [string match clkbuf_* [$driver getName]]} {
-        dict set parents [$driver getName] $driver
-    }
-}
-set moved_parents 0
-dict for {name driver} $parents {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [pin_location $iterm] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-    }
-    if {!$count} continue
-    set width [[$driver getMaster] getWidth]
-    set height [[$driver getMaster] getHeight]
-    $driver setLocation [expr {int($sum_x / $count - $width / 2)}] [expr {int($sum_y / $count - $height / 2)}]
-    incr moved_parents
-}
-puts "$moved_parents leaf parents moved to the centre of their leaves"
-
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
 estimate_parasitics -placement
