@@ -32,31 +32,3 @@ proc report_corner_slacks {corners} {
         puts "$corner worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]] ps"
     }
 }
-
-# Hold repair with LVT buffers
-# A hold fix on a path that setup bounds too costs its delay at FF times the
-# buffer's ratio of SS to FF delay in setup. On the read-data inputs of the
-# hold-margin trial on run 25's placement, a BUFx2 read 27.8 ps at SS and
-# 12.4 ps at FF in LVT (2.24) and about 33.3 and 13.5 ps in RVT (2.47), and
-# the repair had chosen RVT. The other buffers are kept from it for the call.
-proc repair_hold_lvt {args} {
-    set others [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_SL}]
-    set before [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set before [$inst getName] 1
-    }
-    set_dont_use $others
-    set status [catch {repair_timing -hold {*}$args} message]
-    unset_dont_use $others
-    set_dont_use $::dont_use_cells
-    set added [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $before [$inst getName]]} {
-            dict incr added [[$inst getMaster] getName]
-        }
-    }
-    puts "hold repair added: $added"
-    if {$status} {
-        return -code error $message
-    }
-}

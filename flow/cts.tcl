@@ -400,7 +400,7 @@ report_worst_slack -min
 # flat timing at the top reads hold inside a block a few ps worse than here.
 repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
-repair_hold_lvt -hold_margin $hold_margin -max_buffer_percent 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 global_connect

@@ -113,7 +113,7 @@ est::set_parasitics_src placement
 if {"max" in $checks} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal
 }
-repair_hold_lvt -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
 
 # Legalize new and resized cells
 set locked {}

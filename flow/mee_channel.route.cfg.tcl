@@ -27,8 +27,6 @@ set slew_margin 20
 # of wr_data drove 104 to 114 um (220 um routed) to the counter cache's fill
 # muxes and reached 469 ps at SS. Repair buffers every net longer than this.
 set max_wire_length 60
-# The routing stage repairs again on its own routes while setup at SS is short
-set route_repair_passes 2
 
 # Shift hold
 # The pins whose case analysis holds the scan enable constant

@@ -30,28 +30,17 @@ report_corner_slacks {SS FF}
 # The clock nets' own routes move the registers' arrivals by a few ps, which
 # reopens hold on short paths at FF.
 # A level may leave it out (route_repair 0).
-# The repair estimates the nets that it changes from placement until the
-# incremental route ends. In the hold-margin trial on run 25's placement it
-# read -46.5 ps of setup at SS after repair and -137.5 ps once those nets were
-# routed, so a level may ask for more passes (route_repair_passes), each on
-# the previous pass's routes, while setup at SS is still short.
 if {![info exists route_repair] || $route_repair} {
-    set passes [expr {[info exists route_repair_passes] ? $route_repair_passes : 1}]
-    for {set pass 1} {$pass <= $passes} {incr pass} {
-        global_route -start_incremental
-        repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
-        repair_timing -setup -setup_margin $setup_margin
-        if {[catch {repair_hold_lvt -hold_margin $hold_margin -max_buffer_percent 20} message]} {
-            puts "hold repair stopped: $message"
-        }
-        detailed_placement
-        global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt
-        estimate_parasitics -global_routing
-        puts "Route repair pass $pass"
-        report_corner_slacks {SS FF}
-        set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
-        if {$setup >= 0} break
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+    repair_timing -setup -setup_margin $setup_margin
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
+        puts "hold repair stopped: $message"
     }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    report_corner_slacks {SS FF}
 }
 global_connect
 check_supplies $block
