@@ -1,0 +1,149 @@
+Channel runs 31 to 34: the north inputs' window
+===============================================
+
+This record starts where the hold-margin trial of :doc:`16_closure` stopped:
+setup at SS read -46.5 ps after the routing stage's repair and -137.5 ps once
+the incremental global route had ended. It traces that step, the causes
+behind the north inputs' misses, and the changes that runs 31 to 33 tried
+from run 25's placement and dropped. Run 34 is the hold-margin trial's flow
+again, built by make through detailed routing and the ECO stage.
+
+The setup step at the end of the routing stage's repair
+-------------------------------------------------------
+
+The trial's ``groute.odb`` was read again and timed three ways
+(``report_checks`` at SS, the routing stage's layer adjustments):
+
+=========================================  ==========  ==========
+parasitics                                 setup SS    hold FF
+=========================================  ==========  ==========
+the repair's own estimate (from its log)   -46.5 ps    -5.1 ps
+placement estimate                         -47.1 ps    -44.4 ps
+a fresh global route of the whole design   -94.0 ps    -68.5 ps
+the stage's incremental route (its log)    -137.5 ps   -22.8 ps
+=========================================  ==========  ==========
+
+The repair estimates every net that it changes from placement until the
+incremental route ends, and the two global routes of the same database
+differ by 43 ps at the worst endpoint, so the step is mostly estimate: the
+nets that the repair touched are the north inputs' long nets, and their
+routes come out longer than their Steiner trees. The worst paths under
+either route are the same two families:
+
+- ``wr_data`` into the counter cache's ``wb_data`` and ``job_major``
+  (-94.0 ps). A ``wr_data`` bit also feeds the write path's ``beat_data``
+  register, whose leaf took 95 ps at FF on its input wire alone (the leaf's
+  parent stood 72 um away), so that register saw its clock about 100 ps
+  after the channel's mean. Its hold check then asked for 163 ps from the
+  port at FF, and the repair put three hold buffers on the shared net, which
+  cost the counter cache's branch about 220 ps at SS.
+- ``rd_data`` into the read path's ``beat_data`` (-82.2 ps). These are
+  port-to-register paths with no logic. At the north budgets (530 or 630 ps
+  in, -50 ps hold) the path must take at most 271 ps at SS and, with the
+  reference register 25 ps early at FF, at least about 114 ps at FF. Six RVT
+  hold buffers and the port buffer made 97 ps at FF and 344 ps at SS: an RVT
+  BUFx2 takes about 2.47 times as long at SS as at FF, an LVT one 2.24 times
+  (27.8 and 12.4 ps on the port buffer). At 2.47 the window is empty; at 2.24
+  it is about 10 ps wide.
+
+Of the 1,753 tree buffers of the trial's clock stage, 77 stood more than
+60 um from their driver, nearly all leaves of the last level in the east
+half beside the counter SRAMs (up to 101 um).
+
+Changes tried
+-------------
+
+- Hold repair at the clock stage, the routing stage and the ECO stage uses
+  LVT buffers only (``repair_hold_lvt`` in ``flow/corners.tcl``, which keeps
+  the RVT and SLVT buffers from the call and puts them back). On the trial's
+  ``hold.odb`` with placement parasitics, one repair took hold at FF from
+  -47.9 to -10.3 ps with 1,614 LVT BUFx2 and left setup at SS at -55.0 ps;
+  ``rd_data[37]`` then read -2.7 ps of hold and +8.9 ps of setup, and
+  ``rd_data[200]`` +1.1 and +4.5 ps.
+- The routing stage repairs again on its own routes while setup at SS is
+  negative, up to ``route_repair_passes`` (two for the channel).
+- Run 31 also moved each leaf parent to the centre of its leaves.
+
+All three were dropped (below), and the flow is the hold-margin trial's
+again.
+
+Run 31: leaf parents at their leaves' centre
+--------------------------------------------
+
+Run 31 rebuilt the clock stage from run 25's placement with all three
+changes (128 parents moved) and was stopped in the routing stage's repair
+after its global route had been judged:
+
+=====================================  ==========  ==========  ==========  ==========
+database, global route before repair   setup SS    TNS setup   hold FF     TNS hold
+=====================================  ==========  ==========  ==========  ==========
+hold-margin trial (16_closure)         -99.3 ps    -24.6 ns    -53.2 ps    -2.9 ns
+run 31                                 -120.9 ps   -33.4 ns    -136.7 ps   -17.5 ns
+=====================================  ==========  ==========  ==========  ==========
+
+The move shortened the write path's slow leaf (its register's clock came
+52 ps earlier at FF on placement's estimate), but a parent whose leaves stand
+on both sides of the pad FIFO's register files moved into the north strip
+above them, took 88 ps at FF on its own wires and 105 ps more to one leaf,
+and the hold paths through the pad FIFO and write buffer behind it opened to
+-126 ps. Setup skew at SS on placement's estimate did not change (128.0 ps
+against 125.6 ps). The move was reverted; the other two changes stay.
+
+Run 32: LVT hold buffers and a second repair pass
+-------------------------------------------------
+
+Run 32 rebuilt the clock stage from run 25's placement without the move. The
+LVT buffers fixed less hold per unit of area than the kit's own choice at the
+clock stage and left the north strip fuller at the routing stage:
+
+=============================================  ==================  ==================
+figure                                         hold-margin trial   run 32
+=============================================  ==================  ==================
+clock stage, hold at FF after repair           -17.6 ps, -1.4 ns   -33.6 ps, -5.2 ns
+clock stage, setup at SS after repair          -32.2 ps            -32.2 ps
+clock stage, area                              21,786 um²          21,814 um²
+global route before repair, setup at SS        -99.3 ps            -120.8 ps
+global route before repair, hold at FF         -53.2 ps            -81.6 ps
+routing stage's hold buffers                   215                 1,033
+routing stage's first incremental route        whole stage 36 min  over 45 min, stopped
+=============================================  ==================  ==================
+
+A stack trace of the routing stage showed the incremental global route in
+``FastRouteCore::mazeRouteMSMD`` under ``updateDirtyRoutes``, maze-routing
+the changed nets on one thread. The run was stopped there, so the second
+pass never ran; the LVT buffers and the second pass were both reverted.
+
+Trial 33: leaf parents split across a macro
+-------------------------------------------
+
+The leaf split of :doc:`16_closure` was extended to the parents of leaves:
+a parent whose leaves stand on both sides of a macro gives those across it a
+new buffer on its own input net (43 buffers split, 164 loads moved, with the
+LVT hold repair of run 32). The clock stage improved (setup -40.8 ps,
+totals -6.3 and -4.6 ns against run 32's -9.3 and -5.2 ns), but global
+route before repair read -168.5 ps of setup and -95.8 ps of hold at FF
+(totals -28.9 and -7.2 ns). Its worst setup path is a read-path register
+path through three placement buffers whose last net took 247.6 ps at SS, a
+wire the routing stage's design repair buffers, so the figure before repair
+overstates it; its worst hold paths are read-buffer and write-buffer
+register paths. It was not taken.
+
+What limits the north inputs
+----------------------------
+
+- ``rd_`` into the read path's ``beat_data``: the window of about 10 ps
+  above is set by the corner ratio of the hold buffers and by the capture
+  registers' clock running 25 ps behind the reference at FF and 10 ps ahead
+  of it at SS. Any leaf whose skew to the reference differs between the
+  corners by more than about 10 ps leaves the window empty.
+- ``wr_valid`` into the counter cache's block register (``wb_data``): the
+  fill enable takes 395 ps from the port at SS on run 32's clock stage
+  (port buffer, NAND2, a placement buffer and two repeaters that the design
+  repair put on its long wire, OR3, NOR2, AND2x6,
+  two clones, then the enable mux AO221 and OA21 into each of 512 flops),
+  against about 350 ps that the 530 ps budget leaves. Its hold side is
+  ``wr_data`` into the same flops at -52.6 ps at FF after the routing
+  stage's repair, which stops there because the same flops are short of
+  setup. The enable and the data share the capture clock, so moving the
+  clock does not open the window; the fill enable's depth and wire are the
+  cause.

@@ -100,7 +100,7 @@ models. The ASAP7 platform files are read where `$FLOW_HOME` puts them.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed` (14 steps; 14 passed in 28.5 minutes from a clean clone of commit 2e3e7b3 with an empty HOME, with three clock-stage trials sharing the machine) |
+| `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed` (14 steps; 14 passed, 0 failed in 1,403 s (23.4 minutes) from a clean clone of commit b7803ed with an empty HOME, with a channel routing run sharing the machine) |
 | `make ci` | model tests, four-state reset check, signoff's design, bench and coverage checks of both levels, the mutants of both levels, the channel through placement with its early sign-off, floorplan and scan-rule checks, and the top's synthesis with its early sign-off |
 | `make place LEVEL=mee_channel` | the channel through synthesis, floorplan, scan swap, grid and placement with stitching |
 | `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, the timing ECO on the routed database (func, then shift), fill and GDS |
