@@ -287,12 +287,26 @@ module mee_counter_cache (
     logic         fill_window;
     logic         ctr_taken;
 
+    // The fill's enable is built from two kept nets, the write-data port's
+    // valid and fill bits and the part that comes from registers alone, so
+    // that the port's late bits meet the rest in one gate ahead of the
+    // enable's fanout to 256 registers. Left to itself, synthesis put the
+    // valid bit first in a chain of NAND2, OR3, NOR2 and AND2 ahead of that
+    // fanout: 306 ps at SS from the port to these registers with no wire,
+    // where the port's budget leaves about 350 ps with the wires.
+    (* keep *) logic fill_take;
+    (* keep *) logic fill_low_armed;
+    (* keep *) logic fill_high_armed;
+    assign fill_take = wr_valid & wr_fill;
+    assign fill_low_armed = fill_window & ~fill_second;
+    assign fill_high_armed = fill_window & fill_second;
+
     always_ff @(posedge clk) begin
         if (state == STATE_DATA_WAIT) begin
             block <= data_read_block;
-        end else if (fill_window && wr_valid && wr_fill && !fill_second) begin
+        end else if (fill_take && fill_low_armed) begin
             block[255:0] <= wr_data;
-        end else if (fill_window && wr_valid && wr_fill && fill_second) begin
+        end else if (fill_take && fill_high_armed) begin
             block[511:256] <= wr_data;
         end
     end
