@@ -58,10 +58,15 @@ RTL freeze: commit 800dd65 ("Clock tree, shift hold, routing and finishing
 stages ..."), which brought the last RTL change (rk_idle waits for a request
 taken in the same cycle). The channel's pin order, `flow/mee_channel.pins`,
 is frozen at the same commit. Later RTL changes need a reason from a report,
-a review finding or a failing test. One has been made since: commit dd2400b
+a review finding or a failing test. Two have been made since. Commit dd2400b
 registers the channel's idle status bit on `clk` before the ring node's
 synchronizer, because sign-off's crossings check of run 15 found the
-combinational bit feeding the synchronizer's first stage.
+combinational bit feeding the synchronizer's first stage. Commit 18f180d
+builds the counter cache's fill enable from two kept nets (the write-data
+port's valid and fill bits, and the part that comes from registers), because
+run 32's clock stage read 395 ps at SS from `wr_valid` to the block register
+against about 350 ps that the port's budget leaves, 306 ps of it logic at
+synthesis (246.8 ps with the change); the function is unchanged.
 
 ## Targets and results
 
