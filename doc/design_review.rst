@@ -799,5 +799,48 @@ finding came out of the top's figures.
        while the taps' compact chains moved by 24 ps. The channels' registers
        then run about 90 ps ahead of the top's, which adds to the derate term
        of R25 on every controller port (sign-off's -175.8 ps).
-     - fix: estimate the trunk's wires as M7 at the clock stage, or size the
-       taps again from global route's parasitics; not yet built
+     - fix: estimate the trunk's wires nearer what they extract. The clock
+       stage now takes 0.09 fF/um for clock wires and keeps the trees and
+       chains at three times the minimum spacing; on a copy of run 24's
+       placement the taps' target fell by about 170 ps (the record of runs
+       24 and 25). Judged with placement parasitics only; no top has been
+       routed with it.
+
+Status after runs 31 to 35
+--------------------------
+
+The channel's rebuilds to the north budgets traced what limits their inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - #
+     - what was done
+     - what the runs show
+   * - R22, R25
+     - The counter cache's fill enable is built from two kept nets, so the
+       write-data port's valid and fill bits meet the register-only part in
+       one gate ahead of its fanout (commit 18f180d; 306.4 to 246.8 ps at
+       SS at synthesis). LVT hold buffers, a second repair pass at the
+       routing stage, leaf parents moved to their leaves' centre and leaf
+       parents split across a macro were each tried and dropped.
+     - run 35 at its clock stage: setup -11.5 ps at SS with a total of
+       -0.05 ns (the hold-margin trial: -32.2 ps, -8.7 ns); after the
+       routing stage's repair and incremental route, setup -114.3 ps and
+       hold -50.6 ps at FF, on ``wr_data`` into the counter cache's
+       ``wb_data``, where hold buffers on the shared net cost setup (the
+       record of runs 31 to 35)
+   * - R31
+     - New. The north inputs that go straight to a register have a window
+       set by the budgets, not by logic: at most about 271 ps at SS for
+       ``rd_`` and at least about 114 ps at FF, with the capture register's
+       clock 25 ps behind the reference at FF and 10 ps ahead of it at SS.
+       The kit's hold buffer takes about 2.47 times as long at SS as at FF,
+       so the window is empty for such a register; LVT buffers (2.24) leave
+       about 10 ps.
+     - fix: a clock for the north strip's port registers that tracks the
+       reference across the corners (a branch of its own off the tree's
+       root, balanced to the mean), or budgets derived with that term;
+       neither is built. Covered by the ``rd_`` paths of each channel run's
+       routing stage

@@ -1,12 +1,13 @@
-Channel runs 31 to 34: the north inputs' window
+Channel runs 31 to 35: the north inputs' window
 ===============================================
 
 This record starts where the hold-margin trial of :doc:`16_closure` stopped:
 setup at SS read -46.5 ps after the routing stage's repair and -137.5 ps once
 the incremental global route had ended. It traces that step, the causes
 behind the north inputs' misses, and the changes that runs 31 to 33 tried
-from run 25's placement and dropped. Run 34 is the hold-margin trial's flow
-again, built by make through detailed routing and the ECO stage.
+from run 25's placement and dropped. Run 34 started the hold-margin trial's
+flow again and was stopped at its clock stage for run 35, which rebuilds the
+channel from synthesis with the counter cache's fill enable restructured.
 
 The setup step at the end of the routing stage's repair
 -------------------------------------------------------
@@ -147,3 +148,44 @@ What limits the north inputs
   setup. The enable and the data share the capture clock, so moving the
   clock does not open the window; the fill enable's depth and wire are the
   cause.
+
+The fill enable (commit 18f180d)
+--------------------------------
+
+The counter cache's block register loads each half of a fill when the fill
+window is open, the write-data port's valid and fill bits are set and the
+half matches. Synthesis had put ``wr_valid`` first in a NAND2, OR3, NOR2,
+AND2 chain ahead of the enable's three buffer levels and the enable mux
+(306.4 ps at SS from the port with no wire, OpenSTA on the synthesized
+netlist). The RTL now names the port's part (``fill_take``) and the part
+that comes from registers alone (``fill_low_armed``, ``fill_high_armed``) as
+kept nets, so the port's bits meet the rest in one gate ahead of the fanout:
+246.8 ps on the same reading. The conditions are the old ones with their
+common terms named. The channel's lock, design and bench checks pass on it
+(``signoff run --only lock,design,bench``: line rate 25, pad latency 29), as
+do its coverage and mutants (two survivors, 22 and 105, both listed before).
+
+Run 35
+------
+
+Run 35 is ``make gds LEVEL=mee_channel`` from synthesis at commit 18f180d
+(the flow of the hold-margin trial, whose figures are run 25's placement's):
+
+==========================================  ==================  ==================
+figure                                      hold-margin trial   run 35
+==========================================  ==================  ==================
+placement, setup at SS                      -2.5 ps             +1.8 ps
+clock stage, setup at SS after repair       -32.2 ps, -8.7 ns   -11.5 ps, -0.05 ns
+clock stage, hold at FF after repair        -17.6 ps, -1.4 ns   -40.2 ps, -1.9 ns
+global route before repair, setup at SS     -99.3 ps, -24.6 ns  -173.8 ps, -7.7 ns
+global route before repair, hold at FF      -53.2 ps, -2.9 ns   -87.3 ps, -6.8 ns
+routing stage's repair, its own estimate    -46.5 / -5.1 ps     -9.5 / -51.9 ps
+after the incremental route, setup / hold   -137.5 / -22.8 ps   -114.3 / -50.6 ps
+==========================================  ==================  ==================
+
+The totals of setup fell to a third at every stage before the routing
+stage's repair. The worst setup path at global route is again a ``wr_data``
+bit into the counter cache's ``wb_data`` behind three hold buffers on the
+shared net, one of them driving 26.7 fF of wire with 223 ps of slew before
+the design repair. The worst hold path after the repair is a scan input
+(``buffer_line[0][189]/SI``), which the repair left at -51.9 ps.
