@@ -269,3 +269,43 @@ tree, global routing or a GDS.
      -
      -
      - :doc:`16_closure`
+   * - 31
+     - channel
+     - clock stage from run 25's placement with LVT hold buffers and leaf parents moved to their leaves' centre; stopped in the routing stage's repair
+     - -120.9 (global route, before repair)
+     - -33.4
+     - -136.7 at FF (global route, before repair)
+     -
+     -
+     -
+     - :doc:`21_channel_run32`
+   * - 32
+     - channel
+     - the same without the move; stopped in the routing stage's first incremental route
+     - -120.8 (global route, before repair)
+     -
+     - -81.6 at FF (global route, before repair)
+     -
+     -
+     - 21,814 (clock stage)
+     - :doc:`21_channel_run32`
+   * - 33
+     - channel
+     - trial: leaf parents split across a macro, judged at global route
+     - -168.5 (global route, before repair)
+     - -28.9
+     - -95.8 at FF (global route, before repair)
+     -
+     -
+     - 21,833 (clock stage)
+     - :doc:`21_channel_run32`
+   * - 35
+     - channel
+     - synthesis with the counter cache's fill enable restructured (commit 18f180d), through the routing stage's repair into detailed routing
+     - -11.5 (clock stage); -114.3 (global route, after repair)
+     - -0.05 (clock stage); -7.7 (global route, before repair)
+     - -40.2 at FF (clock stage); -50.6 at FF (global route, after repair)
+     - 0
+     -
+     - 21,792 (clock stage)
+     - :doc:`21_channel_run32`

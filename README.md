@@ -31,25 +31,32 @@ were revised: the channel's north budgets carry the 90 ps of setup and 60 ps
 of hold that the top's clock derate takes from each controller port, the IR
 limit is shared as 1.0% in a channel and 1.4% at the top, and each SRAM's
 power counts once. Run 18's layout was closed to the old budgets, so its
-figures in the table are against those. The channel's run 25, rebuilt to the
-new budgets, was stopped at global route: the north strip's port registers
-take a clock whose delay tracks the corners differently from the reference
-register's, so the `rd_` inputs cannot meet setup at SS and the new hold
-margin at FF at once, and tree leaves that serve flops on both sides of an
-SRAM route round the macro (157 ps on one pad FIFO leaf at FF). Trials from
-run 25's placement, judged at global route, gave such leaves a buffer on
-each side and cut the flow's own hold margin to 5 ps, since the north ports'
-constraints carry 60 ps themselves; before the routing stage's repair they
-read -99.3 ps of setup and -53.2 ps of hold instead of -158.2 and -181.9 ps.
-After that repair and its incremental route, setup read -137.5 ps again, for
-a cause not yet traced. The flow now builds both changes, and the channel's
-next run starts from them. The top's run
-24 took the phase-side chains of finding R24 to global route, where shift
-hold needed 1,573 buffers instead of 10,348, but its detailed route was
-stopped for memory. Review finding R30 traces most of the rest of the top's
-port miss to a clock-stage estimate (the trunk to the channels routes on M7
-and arrives about 116 ps earlier than estimated). `runs/16_closure.rst`
-describes these runs. The top's stages of runs 21 and 22 ran by hand with
+figures in the table are against those.
+
+The channel is being rebuilt to the new budgets. Runs 25 and 31 to 35
+(`runs/16_closure.rst`, `runs/21_channel_run32.rst`) traced what limits its
+north inputs: the `rd_` ports, which go straight to a register, have a
+window of about 10 ps between setup at SS and hold at FF when the capture
+register's clock tracks the corners differently from the reference's
+(finding R31), and the counter cache's fill enable took 306 ps of logic at
+synthesis from `wr_valid`, against about 350 ps that the budget leaves.
+Commit 18f180d restructures that enable (246.8 ps), and run 35, rebuilt from
+synthesis with it, read setup -11.5 ps at SS at its clock stage (total
+-0.05 ns, against -8.7 ns before), and -114.3 ps of setup and -50.6 ps of
+hold at FF after the routing stage's repair and incremental route, on
+`wr_data` into the counter cache behind hold buffers on the shared net.
+Run 35 was in detailed routing when this was written; its ECO stage, views
+and sign-off have not run. LVT hold buffers, a second repair pass and two
+changes to the clock tree's leaf parents were each tried on run 25's
+placement and dropped, with their figures in the record.
+
+The top's run 24 took the phase-side chains of finding R24 to global
+route, where shift hold needed 1,573 buffers instead of 10,348, but its
+detailed route was stopped for memory. Review finding R30 traced most of the
+rest of the top's port miss to the clock stage's wire estimate, which the
+flow has changed but no top has been routed with. The top is placed on run
+35's clock-stage views (`make top-place`, setup +2.8 ps) and waits for that
+channel's final views. The top's stages of runs 21 and 22 ran by hand with
 make's commands in folders of their own and were then copied into the top's
 build folder, so those two layouts are not reproducible by `make` as they
 stand.
