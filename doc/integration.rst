@@ -347,6 +347,13 @@ with their figures in the project's pending list. In short:
   over 320 ps. Its layout was closed against the north budgets from
   before the derate term, and its views miss the budgets above by the
   figures in the table of checks.
+- The channel's rebuild to the present budgets (run 35, with the counter
+  cache's fill enable restructured) read -114.3 ps of setup at SS and
+  -50.6 ps of hold at FF at global route after repair, on the write-data
+  inputs into the counter cache; the read-data inputs, which go straight to
+  a register, have a window of about 10 ps between their setup and hold
+  budgets. Its routed views are not yet written, so the views above are
+  still run 18's.
 - The top (run 22) misses setup by 175.8 ps on the controller inputs into
   the channels and hold by 48.6 ps in func and 78.9 ps in shift, has 13 pins
   over the slew limit, and drops 1.85% on VDD against its 1.4% share.
