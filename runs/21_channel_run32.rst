@@ -189,3 +189,40 @@ bit into the counter cache's ``wb_data`` behind three hold buffers on the
 shared net, one of them driving 26.7 fF of wire with 223 ps of slew before
 the design repair. The worst hold path after the repair is a scan input
 (``buffer_line[0][189]/SI``), which the repair left at -51.9 ps.
+
+Detailed routing of run 35 ended with no violations (37,585 at the first
+iteration, 7,045 and 5,913 at the next two, none after the twelfth; 1 h 48
+min on eight threads, 37.7 GB at its peak; run 18: 34,469, 5,815, 4,490,
+none after the fifth). The ECO stage's own extraction of ``route.odb``, as
+sign-off extracts, then read:
+
+=========================  ============================  ==================
+figure                     run 35, routed (func)         run 18, routed
+=========================  ============================  ==================
+setup at SS, worst         -130.8 ps                     -57.4 ps
+setup at SS, total         -55.7 ns                      -9.5 ns
+hold at FF, worst          -30.0 ps                      -49.3 ps
+hold at FF, total          -0.23 ns                      -19.0 ns
+=========================  ============================  ==================
+
+Run 18's figures are the ECO stage's reading of its layout against the same
+budgets (:doc:`20_channel_eco`), which that layout was not built to. Of the
+400 worst setup endpoints of run 35, 343 are the counter cache's
+``wb_data`` and 54 its ``job_major``; two are the read path's
+``beat_data`` and one the write path's. The worst path is the fill enable
+again, now 498 ps from ``wr_valid`` at SS: the port buffer and a BUFx12f
+drive 35.6 fF of wire to the enable's NAND2 (172.8 ps with that gate), then
+the restructured enable and its fanout (NAND2, INV, AND2, five buffer
+levels, then NOR2, AO221 and OA21 into the register). The ``wr_`` pins stand
+at x = 134.6 um and beyond in the frozen pin order, and the counter cache's
+block registers sit east of x = 200 um beside its SRAMs, so about 170 ps of
+the path is the way across the channel. Restructuring the logic took 60 ps
+off the logic at synthesis and did not close the routed path; what is left
+is the distance from the pins to the counter cache, which placement of the
+fill enable near the pins (with the 256 enable loads behind a longer, better
+repeated net) or a floorplan with the counter cache nearer its pins would
+have to take.
+
+The ECO stage then repaired func on the routed database (672 cells added,
+1,019 resized, 2,072 nets changed) and went on to route the changed nets;
+its result is not in this record.
