@@ -191,9 +191,9 @@ the design repair. The worst hold path after the repair is a scan input
 (``buffer_line[0][189]/SI``), which the repair left at -51.9 ps.
 
 Detailed routing of run 35 ended with no violations (37,585 at the first
-iteration, 7,045 and 5,913 at the next two, none after the twelfth; 1 h 48
+iteration, 7,045 and 5,913 at the next two, none after fourteen; 1 h 48
 min on eight threads, 37.7 GB at its peak; run 18: 34,469, 5,815, 4,490,
-none after the fifth). The ECO stage's own extraction of ``route.odb``, as
+none after six). The ECO stage's own extraction of ``route.odb``, as
 sign-off extracts, then read:
 
 =========================  ============================  ==================
