@@ -45,8 +45,12 @@ synthesis with it, read setup -11.5 ps at SS at its clock stage (total
 -0.05 ns, against -8.7 ns before), and -114.3 ps of setup and -50.6 ps of
 hold at FF after the routing stage's repair and incremental route, on
 `wr_data` into the counter cache behind hold buffers on the shared net.
-Run 35 was in detailed routing when this was written; its ECO stage, views
-and sign-off have not run. LVT hold buffers, a second repair pass and two
+Routed without violations, run 35 reads -130.8 ps of setup at SS (total
+-55.7 ns, 343 of the 400 worst endpoints in the counter cache's `wb_data`)
+and -30.0 ps of hold at FF on the ECO stage's own extraction: the fill
+enable still crosses about 170 ps of wire from the `wr_` pins (x = 134.6 um
+on) to the counter cache at the east end. Its ECO stage's detailed route,
+views and sign-off are not recorded yet. LVT hold buffers, a second repair pass and two
 changes to the clock tree's leaf parents were each tried on run 25's
 placement and dropped, with their figures in the record.
 
