@@ -829,8 +829,11 @@ The channel's rebuilds to the north budgets traced what limits their inputs.
        -0.05 ns (the hold-margin trial: -32.2 ps, -8.7 ns); after the
        routing stage's repair and incremental route, setup -114.3 ps and
        hold -50.6 ps at FF, on ``wr_data`` into the counter cache's
-       ``wb_data``, where hold buffers on the shared net cost setup (the
-       record of runs 31 to 35)
+       ``wb_data``, where hold buffers on the shared net cost setup; routed,
+       -130.8 ps of setup (total -55.7 ns) and -30.0 ps of hold on the ECO
+       stage's extraction, the fill enable crossing about 170 ps of wire
+       from the ``wr_`` pins to the counter cache (the record of runs 31 to
+       35); not closed
    * - R31
      - New. The north inputs that go straight to a register have a window
        set by the budgets, not by logic: at most about 271 ps at SS for
