@@ -223,6 +223,14 @@ fill enable near the pins (with the 256 enable loads behind a longer, better
 repeated net) or a floorplan with the counter cache nearer its pins would
 have to take.
 
+The placed cells of that path show where the wire goes: the port buffer at
+(134.1, 114.2) um on the north edge, a repeater at (159.7, 87.2), the
+enable's NAND2 back on the north edge at (191.9, 113.4), its inverter and
+AND2 70 um south at (195.2, 43.7), the first enable buffer at (227.9, 50.0),
+and the 448 ``wb_data`` registers in a column from x = 253.2 to 277.3 um.
+The placer left the two gates of ``fill_take`` 70 um apart, so the path runs
+about 290 um where a straight one would take about 200.
+
 The ECO stage then repaired func on the routed database (672 cells added,
 1,019 resized, 2,072 nets changed) and went on to route the changed nets;
 its result is not in this record.
