@@ -148,3 +148,8 @@ Not settled
 - The crowding of hold buffers under the ``rd_`` pins may be what the router
   could not clean. The next full run has the new budgets from placement on,
   which should leave the ECO a smaller load.
+- Run 35's routed database went through the whole func repair and into
+  detailed routing (:doc:`21_channel_run32`). The router read every net's
+  guides and its first iteration counted 2,606,320 violations at 70%, at
+  43.5 GB, so the stage was stopped. Routing the changed nets alone is the
+  open part.

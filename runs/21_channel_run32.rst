@@ -232,5 +232,16 @@ The placer left the two gates of ``fill_take`` 70 um apart, so the path runs
 about 290 um where a straight one would take about 200.
 
 The ECO stage then repaired func on the routed database (672 cells added,
-1,019 resized, 2,072 nets changed) and went on to route the changed nets;
-its result is not in this record.
+1,019 resized, 2,072 nets changed, no overflow in its incremental global
+route) and started its detailed route. That route read the guides of every
+net (over a million), not only of the changed ones, and its first iteration
+counted 1,633,548 violations at 30% and 2,606,320 at 60% and 70%, at 43.5
+GB (45.4 GB resident) after 16 minutes on eight threads, with the machine's
+available memory down to 3.3 GB. The router treats the existing wires of the
+2,070 unchanged nets as well as routing them again from their guides, so the
+stage cannot end in a clean route as it is built; it was stopped, and run 35
+has no ``eco_func.odb``, final database, views or sign-off. Two global-route
+trials that were judging the routing stage's options at the same time were
+stopped by the project's memory guard at 13:01 and started again after.
+The ECO stage needs each unchanged net's wire kept as it is and only the
+changed nets given to the router; that is not built.
