@@ -237,9 +237,10 @@ route) and started its detailed route. That route read the guides of every
 net (over a million), not only of the changed ones, and its first iteration
 counted 1,633,548 violations at 30% and 2,606,320 at 60% and 70%, at 43.5
 GB (45.4 GB resident) after 16 minutes on eight threads, with the machine's
-available memory down to 3.3 GB. The router treats the existing wires of the
-2,070 unchanged nets as well as routing them again from their guides, so the
-stage cannot end in a clean route as it is built; it was stopped, and run 35
+available memory down to 3.3 GB. The count points to the router routing
+every net again from its guides over the wires already in the database (the
+cause was not read in the router's source), so the stage does not end in a
+clean route as it is built; it was stopped, and run 35
 has no ``eco_func.odb``, final database, views or sign-off. Two global-route
 trials that were judging the routing stage's options at the same time were
 stopped by the project's memory guard at 13:01 and started again after.
