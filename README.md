@@ -49,8 +49,10 @@ Routed without violations, run 35 reads -130.8 ps of setup at SS (total
 -55.7 ns, 343 of the 400 worst endpoints in the counter cache's `wb_data`)
 and -30.0 ps of hold at FF on the ECO stage's own extraction: the fill
 enable still crosses about 170 ps of wire from the `wr_` pins (x = 134.6 um
-on) to the counter cache at the east end. Its ECO stage's detailed route,
-views and sign-off are not recorded yet. LVT hold buffers, a second repair pass and two
+on) to the counter cache at the east end. Its ECO stage repaired func on the
+routed database, but the stage's detailed route routed every net again (2.6
+million violations in its first iteration, at 43.5 GB) and was stopped, so
+run 35 has no final database, views or sign-off. LVT hold buffers, a second repair pass and two
 changes to the clock tree's leaf parents were each tried on run 25's
 placement and dropped, with their figures in the record.
 
@@ -119,7 +121,7 @@ models. The ASAP7 platform files are read where `$FLOW_HOME` puts them.
 | `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed` (14 steps; 14 passed, 0 failed in 1,403 s (23.4 minutes) from a clean clone of commit b7803ed with an empty HOME, with a channel routing run sharing the machine) |
 | `make ci` | model tests, four-state reset check, signoff's design, bench and coverage checks of both levels, the mutants of both levels, the channel through placement with its early sign-off, floorplan and scan-rule checks, and the top's synthesis with its early sign-off |
 | `make place LEVEL=mee_channel` | the channel through synthesis, floorplan, scan swap, grid and placement with stitching |
-| `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, the timing ECO on the routed database (func, then shift), fill and GDS |
+| `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, the timing ECO on the routed database (func, then shift), fill and GDS; the ECO stage's detailed route has not yet ended on any run (run 35: stopped at 2.6 million violations), so this target does not reach GDS today |
 | `make abstract top-synth ... top-final top-gds` | the top on the channel's views (LEF and Liberty of each corner, from the final database by default) |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, netlist, DEF, SPEF at maximum, nominal and minimum RC, LEF, Liberty at SS, TT and FF, the SDC of each mode, the pin order and each clock's mean arrival), then reads them back: the pin orders against the LEFs and Liberty, and each level's LEF and Liberty timed against its constraints in a fresh session |
 | `make signoff` | everything from a clean checkout to GDS, `signoff run` of both levels, and the project's own checks below (hours, outside CI) |
