@@ -246,3 +246,28 @@ trials that were judging the routing stage's options at the same time were
 stopped by the project's memory guard at 13:01 and started again after.
 The ECO stage needs each unchanged net's wire kept as it is and only the
 changed nets given to the router; that is not built.
+
+Global route with the router's resistance-aware costs
+-----------------------------------------------------
+
+The routed path above runs its long nets on wires whose delay the placement
+estimate did not see. Two options of the global router were judged on run
+35's ``hold.odb`` (``gr_judge``: global route with the routing stage's layer
+adjustments, timing on its parasitics, before any repair), against the
+routing stage's own first global route of the same database:
+
+=================================  ==========  ==========  ==========  ==========
+global route                       setup SS    TNS setup   hold FF     TNS hold
+=================================  ==========  ==========  ==========  ==========
+as the routing stage runs it       -173.8 ps   -7.65 ns    -87.3 ps    -6.81 ns
+``-critical_nets_percentage 10``   -173.8 ps   -7.65 ns    -87.3 ps    -6.81 ns
+``-resistance_aware``              -65.2 ps    -2.16 ns    -18.7 ps    -1.07 ns
+=================================  ==========  ==========  ==========  ==========
+
+The critical-net option changed nothing at all. With resistance-aware costs
+the counter cache's ``wb_data`` left the worst paths; the worst setup path is
+``req_addr[30]`` into ``req_ready`` (-65.2 ps) and the next two are
+``req_valid`` into the request intake's hazard addresses (-34.6 and -32.1
+ps). The routing stage now routes that way (commit below). This was judged
+at global route only: detailed routing follows the global route's guides,
+but no run has been detail-routed with the option yet.
