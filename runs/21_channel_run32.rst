@@ -268,6 +268,6 @@ The critical-net option changed nothing at all. With resistance-aware costs
 the counter cache's ``wb_data`` left the worst paths; the worst setup path is
 ``req_addr[30]`` into ``req_ready`` (-65.2 ps) and the next two are
 ``req_valid`` into the request intake's hazard addresses (-34.6 and -32.1
-ps). The routing stage now routes that way (commit below). This was judged
+ps). The routing stage now routes that way (commit 228ee06). This was judged
 at global route only: detailed routing follows the global route's guides,
 but no run has been detail-routed with the option yet.
