@@ -52,7 +52,11 @@ enable still crosses about 170 ps of wire from the `wr_` pins (x = 134.6 um
 on) to the counter cache at the east end. Its ECO stage repaired func on the
 routed database, but the stage's detailed route routed every net again (2.6
 million violations in its first iteration, at 43.5 GB) and was stopped, so
-run 35 has no final database, views or sign-off. LVT hold buffers, a second repair pass and two
+run 35 has no final database, views or sign-off. A global route of run
+35's database with the router's resistance-aware costs read -65.2 ps of
+setup at SS and -18.7 ps of hold at FF before repair, against -173.8 and
+-87.3 ps, so the routing stage now routes that way (commit 228ee06); no run
+has been detail-routed with it. LVT hold buffers, a second repair pass and two
 changes to the clock tree's leaf parents were each tried on run 25's
 placement and dropped, with their figures in the record.
 
