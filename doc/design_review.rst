@@ -833,7 +833,10 @@ The channel's rebuilds to the north budgets traced what limits their inputs.
        -130.8 ps of setup (total -55.7 ns) and -30.0 ps of hold on the ECO
        stage's extraction, the fill enable crossing about 170 ps of wire
        from the ``wr_`` pins to the counter cache (the record of runs 31 to
-       35); not closed
+       35); not closed. On the same database a resistance-aware global
+       route read -65.2 ps of setup and -18.7 ps of hold before repair
+       (against -173.8 and -87.3 ps); the routing stage now routes that
+       way, not yet detail-routed
    * - R31
      - New. The north inputs that go straight to a register have a window
        set by the budgets, not by logic: at most about 271 ps at SS for
