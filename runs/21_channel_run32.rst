@@ -271,3 +271,23 @@ the counter cache's ``wb_data`` left the worst paths; the worst setup path is
 ps). The routing stage now routes that way (commit 228ee06). This was judged
 at global route only: detailed routing follows the global route's guides,
 but no run has been detail-routed with the option yet.
+
+Run 35's routing stage was then made again with that change (the clock and
+shift hold stages unchanged, so make kept them):
+
+==========================================  ==================  ==================
+figure                                      first route         resistance-aware
+==========================================  ==================  ==================
+global route before repair, setup at SS     -173.8 ps           -65.2 ps
+global route before repair, hold at FF      -87.3 ps            -18.7 ps
+repair's own estimate, setup / hold         -9.5 / -51.9 ps     -0.7 / -3.1 ps
+hold buffers added by the repair            8                   43
+after the incremental route, setup at SS    -114.3 ps           -44.9 ps
+after the incremental route, hold at FF     -50.6 ps            -2.8 ps
+==========================================  ==================  ==================
+
+The incremental route now moved setup by 44 ps instead of 105 ps. The
+detailed route of this second pass started at 14:21 and was stopped before
+it ended, at the end of the working session, so its routed figures are not
+in; the next run of ``make gds LEVEL=mee_channel`` on run 35 redoes the
+routing stage from ``hold.odb``.

@@ -55,8 +55,10 @@ million violations in its first iteration, at 43.5 GB) and was stopped, so
 run 35 has no final database, views or sign-off. A global route of run
 35's database with the router's resistance-aware costs read -65.2 ps of
 setup at SS and -18.7 ps of hold at FF before repair, against -173.8 and
--87.3 ps, so the routing stage now routes that way (commit 228ee06); no run
-has been detail-routed with it. LVT hold buffers, a second repair pass and two
+-87.3 ps, so the routing stage now routes that way (commit 228ee06). Run 35's
+routing stage made again with it read -44.9 ps of setup and -2.8 ps of hold
+after its repair and incremental route, against -114.3 and -50.6 ps; its
+detailed route was stopped at the end of the session. LVT hold buffers, a second repair pass and two
 changes to the clock tree's leaf parents were each tried on run 25's
 placement and dropped, with their figures in the record.
 
