@@ -301,11 +301,11 @@ tree, global routing or a GDS.
      - :doc:`21_channel_run32`
    * - 35
      - channel
-     - synthesis with the counter cache's fill enable restructured (commit 18f180d), through the routing stage's repair into detailed routing
-     - -11.5 (clock stage); -114.3 (global route, after repair)
-     - -0.05 (clock stage); -7.7 (global route, before repair)
-     - -40.2 at FF (clock stage); -50.6 at FF (global route, after repair)
+     - synthesis with the counter cache's fill enable restructured (commit 18f180d), detailed routing clean; ECO stage's detailed route stopped; routing stage made again with a resistance-aware global route, stopped in detailed routing
+     - -11.5 (clock stage); -114.3 (global route, after repair); -130.8 (routed, ECO stage's extraction); -44.9 (resistance-aware global route, after repair)
+     - -0.05 (clock stage); -7.7 (global route, before repair); -55.7 (routed)
+     - -40.2 at FF (clock stage); -50.6 at FF (global route, after repair); -30.0 at FF (routed); -2.8 at FF (resistance-aware, after repair)
      - 0
-     -
+     - 0 (router)
      - 21,792 (clock stage)
      - :doc:`21_channel_run32`
