@@ -287,7 +287,8 @@ after the incremental route, hold at FF     -50.6 ps            -2.8 ps
 ==========================================  ==================  ==================
 
 The incremental route now moved setup by 44 ps instead of 105 ps. The
-detailed route of this second pass started at 14:21 and was stopped before
-it ended, at the end of the working session, so its routed figures are not
+detailed route of this second pass was stopped in its first iteration at
+the end of the working session (21,086 violations at 90%; at 70% it counted
+15,791 against 15,542 in the first route), so its routed figures are not
 in; the next run of ``make gds LEVEL=mee_channel`` on run 35 redoes the
 routing stage from ``hold.odb``.
