@@ -68,16 +68,67 @@ the same repair as run 35's (672 cells added, 1,019 resized, 2,072 nets
 changed), removed 105,810 wires and entered the detailed route; it was
 stopped there, since the machine holds one full detailed route at a time.
 
-Clock arrival on run 35's first route
--------------------------------------
+Run 36: routing stage
+---------------------
 
-The project's clock report on ``run1/route.odb`` with its extraction reads
-``clk`` from 341.7 to 459.8 ps at SS (mean 361.9 ps, spread 118.1 ps against
-100 ps) in func, and passes in shift. Of 11,613 register pins, 44 flops
-arrive between 430 and 440 ps and two lockup latches after 450 ps. The late
-flops sit on six leaves of one level-5 buffer of clock group 2
-(``clkbuf_5_26__f``, at x = 180, y = 112 um on the north edge), whose leaves
-stand 26 to 44 um west of it around x = 150 to 166 um under the north pins,
-and on one leaf of group 0 (``clknet_leaf_254``, 58 um east of its parent).
-That is the far-leaf pattern of runs 31 and 33, which moved the leaf parents
-and lost setup and hold; it stays open under the channel's clock row.
+``make gds LEVEL=mee_channel OUT=build/ch35`` from run 35's ``hold.odb``
+(commit 321bd27 for the routing stage, 2fdf545 from the ECO stage on; both
+have run 35's flow up to the routing stage). The routing stage repeats the
+resistance-aware figures of run 35's second try, and its detailed route ends
+clean:
+
+================================================  ==============  ==============
+figure                                            run 35, first   run 36
+================================================  ==============  ==============
+global route, before repair, setup / hold         -173.8 / -87.3  -65.2 / -18.7
+after repair and incremental route                -114.3 / -50.6  -44.9 / -2.8
+detailed route, time at eight threads             1 h 48 min      1 h 25 min
+wire length                                       877,151 um      863,647 um
+violations after the last iteration               0               0
+routed, ECO stage's extraction: setup at SS       -130.8 ps       -79.4 ps
+  total setup at SS                               -55.7 ns        -6.3 ns
+  hold at FF (func)                               -30.0 ps        -5.0 ps
+================================================  ==============  ==============
+
+Setup and hold in ps; the routed rows are the ECO stage's own extraction
+and timing before its repair (``eco_func.log``). The worst routed endpoint is
+now the read path's ``beat_data[53]``, behind an ``rd_`` input (finding R31),
+and no longer the counter cache's ``wb_data``.
+
+Clock arrival, routed
+---------------------
+
+The project's clock report (``scripts/clock_report.tcl``, limits 100 ps of
+spread and 450 ps of insertion) on each routed database with the ECO
+stage's extraction, before the ECO:
+
+======================  ==========================  ==========================
+figure                  run 35, first route         run 36
+======================  ==========================  ==========================
+clk at SS, func         341.7 to 459.8 ps, spread   343.7 to 403.4 ps, spread
+                        118.1 ps: FAIL              59.7 ps, mean 363.1 ps
+clk at FF, func         not run                     186.9 to 244.0 ps, spread
+                                                    57.1 ps
+shift_clk0 to 3, SS     spread within 100 ps (PASS) spread 36.0 to 45.5 ps
+shift_clk0 to 3, FF     not run                     spread 30.9 to 37.9 ps
+verdict                 FAIL at SS in func          PASS in func, shift and
+                                                    capture at SS and FF
+======================  ==========================  ==========================
+
+On run 35's first route, 44 flops arrived between 430 and 440 ps and two
+lockup latches after 450 ps. The late flops sat on six leaves of one
+level-5 buffer of clock group 2 (``clkbuf_5_26__f``, at x = 180, y = 112 um
+on the north edge), whose leaves stand 26 to 44 um west of it around
+x = 150 to 166 um under the north pins, and on one leaf of group 0
+(``clknet_leaf_254``, 58 um east of its parent). The same tree, routed with
+the resistance-aware costs, keeps those leaf wires on the upper layers, and
+the spread falls to 59.7 ps. The clock report is to be read again on the
+final database.
+
+Shift hold, routed
+------------------
+
+The shift constraints on run 36's routed database with the same extraction
+read hold at -3.8 ps at SS and -4.5 ps at FF (total -9.3 ps, three
+endpoints in the ring node's chain inputs under zero, and others within
+the ECO's 10 ps margin), so the ECO stage's shift session repairs too.
