@@ -7,7 +7,8 @@ set out_dir $::env(OUT_DIR)
 
 # A session can hold one mode's SDC only, since the port budgets' reference
 # pins can't be unset. func repairs setup at SS and hold at FF and goes first.
-# shift then repairs hold at FF on its result.
+# shift then repairs hold at FF on its result, and detail-routes the design
+# once for both (below).
 set mode $::env(ECO_MODE)
 set checks [dict get {func {max min} shift {min}} $mode]
 set source_db [dict get {func route shift eco_func} $mode]
@@ -47,7 +48,45 @@ proc mode_slacks {label} {
     return $slacks
 }
 
-read_extracted $out_dir/${result_db}_before.spef
+# A database is routed when every signal net with two or more pins has a wire
+proc unrouted_nets {block} {
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getTermCount] > 1 && [$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    return $unrouted
+}
+proc destroy_wires {block} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+
+# Parasitics
+# A routed database is timed on its extraction, as sign-off does. The shift
+# session reads the functional session's result, whose changed nets wait for
+# the detailed route: its wires are removed and every net is timed on its
+# global route, which the database keeps as guides.
+set routed [expr {[llength [unrouted_nets $block]] == 0}]
+if {$routed} {
+    read_extracted $out_dir/${result_db}_before.spef
+} else {
+    puts "ECO $mode: [destroy_wires $block] wires removed, timed on the global routes"
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    estimate_parasitics -global_routing
+}
 set slacks [mode_slacks before]
 
 set margins [dict create max $eco_setup_margin min $eco_hold_margin]
@@ -59,136 +98,140 @@ foreach check $checks {
 }
 if {![llength $short]} {
     puts "ECO $mode: every check meets its margin, nothing to repair"
+}
+if {![llength $short] && $routed} {
     # Extraction has rewritten this session's wires (see below), so the
     # source database is passed on as it was read.
     file copy -force $out_dir/$source_db.odb $out_dir/$result_db.odb
     exit
 }
 
-# Snapshot of placement and connections
-set masters [dict create]
-set locations [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set locations [$inst getName] [$inst getLocation]
-}
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+if {[llength $short]} {
+    # Snapshot of placement and connections
+    set masters [dict create]
+    set locations [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set locations [$inst getName] [$inst getLocation]
     }
-    return [lsort $pins]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set pins_before [$net getName] [net_pins $net]
-}
-
-# Repair
-# repair_timing treats a fully routed database as detailed-routing
-# parasitics and global-routes every net that it changes. That crashed in
-# repair_setup here (a segmentation fault), with or without rebuffering.
-# With one net's wire removed the database does not count as routed, so the
-# repair estimates only the nets that it changes from placement, and every
-# other net keeps its extracted parasitics. That net keeps its pins and its
-# guides and is routed again with the others.
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 2 && [$net getWire] ne "NULL"} {
-        set unwired $net
-        break
+    proc net_pins {net} {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        return [lsort $pins]
     }
-}
-odb::dbWire_destroy [$unwired getWire]
-puts "ECO $mode: wire of [$unwired getName] removed ahead of the repair"
-
-# The detailed wires count as used tracks, so the first global route's layer
-# adjustments would take the same tracks twice and overflow.
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer 0
-}
-global_route -start_incremental
-est::set_parasitics_src placement
-
-# Removing a buffer merges two nets, and the global router holds no route of
-# a net with detailed wires to merge (GRT-0703), so buffers stay.
-if {"max" in $checks} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal
-}
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
-
-# Legalize new and resized cells
-set locked {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-        incr added
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-        incr resized
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set pins_before [$net getName] [net_pins $net]
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
-puts "ECO $mode: $added cells added, $resized resized, $removed removed"
 
-# Nets whose pins changed or moved
-set changed {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        lappend changed $net
-        continue
+    if {$routed} {
+        # repair_timing treats a fully routed database as detailed-routing
+        # parasitics and global-routes every net that it changes. That crashed
+        # in repair_setup here (a segmentation fault), with or without
+        # rebuffering. With one net's wire removed the database does not count
+        # as routed, so the repair estimates only the nets that it changes from
+        # placement, and every other net keeps its extracted parasitics. That
+        # net keeps its pins and its guides and is routed again with the others.
+        foreach net [$block getNets] {
+            if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 2 && [$net getWire] ne "NULL"} {
+                set unwired $net
+                break
+            }
+        }
+        odb::dbWire_destroy [$unwired getWire]
+        puts "ECO $mode: wire of [$unwired getName] removed ahead of the repair"
+
+        # The detailed wires count as used tracks, so the first global route's
+        # layer adjustments would take the same tracks twice and overflow.
+        foreach {layer adjustment} $layer_adjustments {
+            set_global_routing_layer_adjustment $layer 0
+        }
+        global_route -start_incremental
+        est::set_parasitics_src placement
+    } else {
+        global_route -start_incremental
     }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[dict get $locations [$inst getName]] ne [$inst getLocation]} {
-            lappend changed $net
-            break
+
+    # Removing a buffer merges two nets, and the global router holds no route
+    # of a net with detailed wires to merge (GRT-0703), so buffers stay.
+    if {"max" in $checks} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
+
+    # Legalize new and resized cells
+    set locked {}
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            incr added
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr resized
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-}
-if {$unwired ni $changed} {
-    lappend changed $unwired
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
+    puts "ECO $mode: $added cells added, $resized resized, $removed removed"
+
+    # Nets whose pins changed or moved
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+            incr changed
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[dict get $locations [$inst getName]] ne [$inst getLocation]} {
+                incr changed
+                break
+            }
+        }
+    }
+
+    # The global router frees the tracks of each net that it sees change and
+    # removes its wire, and writes the changed nets' guides, with the routing
+    # stage's resistance-aware costs.
+    global_route -end_incremental -resistance_aware -congestion_report_file $out_dir/eco_${mode}_congestion.rpt
+    puts "ECO $mode: $changed nets changed"
+    global_connect
+    check_supplies $block
 }
 
-# The global router frees the tracks of each net that it sees change and
-# removes its wire, and writes the changed nets' guides.
-global_route -end_incremental -congestion_report_file $out_dir/eco_${mode}_congestion.rpt
-puts "ECO $mode: [llength $changed] nets changed"
-global_connect
-check_supplies $block
+# The functional session leaves its changed nets to the shift session's
+# detailed route, so that the design is routed once for both.
+if {$mode eq "func"} {
+    puts "ECO $mode: [llength [unrouted_nets $block]] nets wait for the shift session's detailed route"
+    write_db $out_dir/$result_db.odb
+    exit
+}
 
 # Detailed route of every net along its guides
 # The router keeps a net's wire and routes only the nets without one, but on
-# this database that did not work twice over. Extraction in this session
-# rewrites every wire in order from its driver (RCX), which drops the router's
-# end extensions and patches: on run 35 the router's first iteration then
-# counted 2,606,320 violations. On a routed database that had not been
+# this database that did not work twice over. Extraction in the functional
+# session rewrites every wire in order from its driver (RCX), which drops the
+# router's end extensions and patches: on run 35 the router's first iteration
+# then counted 2,606,320 violations. On a routed database that had not been
 # extracted, the router's first iteration on 146 unrouted nets ended with
 # DRT-1231 (a scan enable pin without access point) on a net that had kept its
 # wire. So every signal wire is removed and the whole design is routed again
-# along the global routes, which the incremental route above kept for every
+# along the global routes, which the incremental routes kept for every
 # unchanged net. It costs a full detailed route.
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-puts "ECO $mode: $destroyed wires removed, every net routed again along its guides"
+puts "ECO $mode: [destroy_wires $block] wires removed, every net routed again along its guides"
 set drc_report $out_dir/eco_${mode}_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -verbose 1
@@ -203,13 +246,7 @@ if {$violations > 0} {
     write_db $out_dir/${result_db}_unclosed.odb
     error "$violations routing violations, listed in $drc_report"
 }
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getTermCount] > 1 && [$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
-    }
-}
+set unrouted [unrouted_nets $block]
 if {[llength $unrouted]} {
     error "[llength $unrouted] nets have no wire, such as [lrange $unrouted 0 2]"
 }
@@ -218,21 +255,22 @@ if {[llength $unrouted]} {
 # wires (above).
 write_db $out_dir/${result_db}_routed.odb
 
-# Result on the new wires
+# Result on the new wires, in this session's mode; the finishing stage times
+# func on the final database.
 read_extracted $out_dir/$result_db.spef
 set slacks [mode_slacks after]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/${result_db}_paths.txt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $out_dir/${result_db}_paths.txt
 report_design_area
 
+# A miss that the repair leaves goes on to finishing, where sign-off judges
+# it; the stage says so and writes it down.
 set misses {}
 foreach check $checks {
     if {[dict get $slacks $check] < 0} {
         lappend misses [format "%s %.1f ps" [dict get {max setup min hold} $check] [dict get $slacks $check]]
     }
 }
-# A miss that the repair leaves goes on to finishing, where sign-off judges
-# it; the stage says so and writes it down.
 set file [open $out_dir/${result_db}_misses.txt w]
 if {[llength $misses]} {
     puts "ECO $mode: the repair left [join $misses {, }]"
