@@ -44,29 +44,45 @@ against its rules, and that its incremental mode, which it keeps for its
 first three iterations when any net comes with a wire, routes only the nets
 without one and so could not rip the others up.
 
-The change (commit 2fdf545)
----------------------------
+The change (commits 2fdf545 and 49244f6)
+----------------------------------------
 
-- After the incremental global route, every signal wire is removed and the
-  whole design is detail-routed again along its guides. The incremental
-  route keeps the guides of every unchanged net, so the routes follow the
-  routing stage's. The sign-off manual reports the same way on a smaller
-  block ("Destroying every wire and keeping the guides took 20, and slack
-  stayed within 7 ps"). It costs a full detailed route (1 h 48 min at eight
-  threads for run 35's first route).
+- The detailed route after an ECO removes every signal wire and routes the
+  whole design again along its guides. The incremental global routes keep
+  the guides of every unchanged net, so the routes follow the routing
+  stage's. The sign-off manual reports the same way on a smaller block
+  ("Destroying every wire and keeping the guides took 20, and slack stayed
+  within 7 ps"). It costs a full detailed route (1 h 25 min at eight threads
+  for run 36's routing stage).
+- So that the design is routed once, the functional session repairs on the
+  extraction, global-routes its changes and writes ``eco_func.odb`` without
+  a detailed route. The shift session removes the wires that are left,
+  times shift hold on each net's global route (the guides that the database
+  keeps; on run 35's ``groute.odb`` this gives the routing stage's own
+  -44.9 ps and -2.8 ps exactly), repairs with the same incremental global
+  route, and then detail-routes. A routed database that needs nothing is
+  passed on as it is.
 - The routed database is written before the result is extracted, and a
   session with nothing to repair copies its source database instead of
   writing the one that it extracted, so no written database carries the
   extractor's wires. The finishing stage already wrote ``final.odb`` before
   extracting.
+- The incremental global route now ends with the resistance-aware costs, as
+  the routing stage's does.
 - A miss that the repair leaves is printed and written to
-  ``eco_func_misses.txt`` (``eco_misses.txt`` for shift) and the flow goes on
-  to finishing, where sign-off judges it; the stage used to stop there.
+  ``eco_misses.txt`` and the flow goes on to finishing, where sign-off judges
+  it; the stage used to stop there. The shift session times its own mode
+  after the route, and the finishing stage times func.
 
-A trial of the changed stage on ``run1/route.odb`` (four threads) reached
-the same repair as run 35's (672 cells added, 1,019 resized, 2,072 nets
-changed), removed 105,810 wires and entered the detailed route; it was
+A trial of commit 2fdf545's stage on ``run1/route.odb`` (four threads)
+reached the same repair as run 35's (672 cells added, 1,019 resized, 2,072
+nets changed), removed 105,810 wires and entered the detailed route; it was
 stopped there, since the machine holds one full detailed route at a time.
+Run 36's functional session with that commit repaired (setup -79.4 ps to
++10.1 ps on its estimate, then 126 hold buffers) and was stopped 30 minutes
+into its detailed route for commit 49244f6, once the shift constraints on the
+routed database had shown that the shift session would need a second full
+route.
 
 Run 36: routing stage
 ---------------------
