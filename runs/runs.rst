@@ -309,3 +309,13 @@ tree, global routing or a GDS.
      - 0 (router)
      - 21,792 (clock stage)
      - :doc:`21_channel_run32`
+   * - 36
+     - channel
+     - run 35's hold database through a routing stage with the resistance-aware global route (commit 321bd27), detailed routing clean in 1 h 25 min; its ECO stage (commit 49244f6) repaired func and was stopped in its detailed route when the session ended, and its build folder was lost
+     - -65.2 (global route, before repair); -44.9 (after repair); -79.4 (routed, ECO stage's extraction); +10.1 (ECO repair's estimate)
+     - -18.7 (global route, before repair); -6.3 (routed)
+     - -2.8 at FF (global route, after repair); -5.0 at FF (routed); shift -4.5 at FF and -3.8 at SS (routed)
+     - 0
+     - 0 (router)
+     -
+     - :doc:`22_channel_run36`

@@ -45,21 +45,26 @@ synthesis with it, read setup -11.5 ps at SS at its clock stage (total
 -0.05 ns, against -8.7 ns before), and -114.3 ps of setup and -50.6 ps of
 hold at FF after the routing stage's repair and incremental route, on
 `wr_data` into the counter cache behind hold buffers on the shared net.
-Routed without violations, run 35 reads -130.8 ps of setup at SS (total
--55.7 ns, 343 of the 400 worst endpoints in the counter cache's `wb_data`)
-and -30.0 ps of hold at FF on the ECO stage's own extraction: the fill
-enable still crosses about 170 ps of wire from the `wr_` pins (x = 134.6 um
-on) to the counter cache at the east end. Its ECO stage repaired func on the
-routed database, but the stage's detailed route routed every net again (2.6
-million violations in its first iteration, at 43.5 GB) and was stopped, so
-run 35 has no final database, views or sign-off. A global route of run
-35's database with the router's resistance-aware costs read -65.2 ps of
-setup at SS and -18.7 ps of hold at FF before repair, against -173.8 and
--87.3 ps, so the routing stage now routes that way (commit 228ee06). Run 35's
-routing stage made again with it read -44.9 ps of setup and -2.8 ps of hold
-after its repair and incremental route, against -114.3 and -50.6 ps; its
-detailed route was stopped at the end of the session. LVT hold buffers, a second repair pass and two
-changes to the clock tree's leaf parents were each tried on run 25's
+Routed without violations, run 35 read -130.8 ps of setup at SS (total
+-55.7 ns) and -30.0 ps of hold at FF on the ECO stage's own extraction. A
+global route with the router's resistance-aware costs read -65.2 ps of setup
+and -18.7 ps of hold before repair, against -173.8 and -87.3 ps, so the
+routing stage routes that way since commit 228ee06. Run 36, run 35's routing
+stage made again with it, detail-routed without violations in 1 h 25 min and
+read -79.4 ps of setup at SS (total -6.3 ns, worst on an `rd_` input into the
+read path, finding R31) and -5.0 ps of hold at FF on the ECO stage's
+extraction, and its clock report passed in every mode at SS and FF (clk
+spread 59.7 ps at SS, against 118.1 ps after run 35's first route). The ECO
+stage's detailed route had failed on run 35 because the extraction rewrote
+every wire of the database that it then routed (`runs/22_channel_run36.rst`);
+since commits 2fdf545 and 49244f6 the stage repairs func on the extraction,
+repairs shift hold on the global routes, and detail-routes every net once
+along its guides. Run 36's ECO stage repaired func to +10.1 ps on its
+estimate and was stopped in that detailed route when the session ended; the
+build folder was lost with it. Run 37 rebuilds the channel from synthesis
+with `make gds` at commit aca095e, whose stages up to the routing stage have
+the same inputs as runs 35 and 36. LVT hold buffers, a second repair pass and
+two changes to the clock tree's leaf parents were each tried on run 25's
 placement and dropped, with their figures in the record.
 
 The top's run 24 took the phase-side chains of finding R24 to global
@@ -127,7 +132,7 @@ models. The ASAP7 platform files are read where `$FLOW_HOME` puts them.
 | `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed` (14 steps; 14 passed, 0 failed in 1,403 s (23.4 minutes) from a clean clone of commit b7803ed with an empty HOME, with a channel routing run sharing the machine) |
 | `make ci` | model tests, four-state reset check, signoff's design, bench and coverage checks of both levels, the mutants of both levels, the channel through placement with its early sign-off, floorplan and scan-rule checks, and the top's synthesis with its early sign-off |
 | `make place LEVEL=mee_channel` | the channel through synthesis, floorplan, scan swap, grid and placement with stitching |
-| `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, the timing ECO on the routed database (func, then shift), fill and GDS; the ECO stage's detailed route has not yet ended on any run (run 35: stopped at 2.6 million violations), so this target does not reach GDS today |
+| `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, the timing ECO on the routed database (func repair on the extraction, shift hold repair on the global routes, then one detailed route of every net along its guides), fill and GDS |
 | `make abstract top-synth ... top-final top-gds` | the top on the channel's views (LEF and Liberty of each corner, from the final database by default) |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, netlist, DEF, SPEF at maximum, nominal and minimum RC, LEF, Liberty at SS, TT and FF, the SDC of each mode, the pin order and each clock's mean arrival), then reads them back: the pin orders against the LEFs and Liberty, and each level's LEF and Liberty timed against its constraints in a fresh session |
 | `make signoff` | everything from a clean checkout to GDS, `signoff run` of both levels, and the project's own checks below (hours, outside CI) |
