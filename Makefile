@@ -122,8 +122,9 @@ pins:
 # CI: the bench, design and coverage checks of both levels, the channel's mutants, the channel through
 # placement with its early sign-off and floorplan check, and the top's
 # synthesized netlist against its constraints. Each step leaves a .pass or
-# .fail mark in build/ci.
-CI_STEPS := model-test xcheck channel-function channel-coverage channel-mutants top-function top-coverage top-mutants channel-place channel-early channel-floorplan channel-scan top-synth top-early
+# .fail mark in build/ci. The steps start in this order, three at a time, so
+# the longest chain (the top's synthesis and early sign-off) starts first.
+CI_STEPS := top-synth top-early channel-place channel-early channel-floorplan channel-scan model-test xcheck channel-function channel-coverage channel-mutants top-function top-coverage top-mutants
 
 ci: sram-views
 	@rm -rf build/ci
