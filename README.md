@@ -129,7 +129,7 @@ models. The ASAP7 platform files are read where `$FLOW_HOME` puts them.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed` (14 steps; 14 passed, 0 failed in 1,982 s (33 minutes) from a clean clone of commit 08cc352 with an empty HOME, with run 37's clock tree, hold and routing stages sharing the machine; 1,403 s at commit b7803ed beside a routing run. The top's early sign-off, about 13 minutes, is the longest step) |
+| `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed` (14 steps; 14 passed, 0 failed in 1,872 s (31 minutes) from a clean clone of commit 014d534 with an empty HOME, with run 37's detailed route on eight threads sharing the machine; 1,982 s at commit 08cc352 beside its clock tree and routing stages, and 1,403 s at commit b7803ed beside a routing run. The top's synthesis and early sign-off, started first, make the longest chain) |
 | `make ci` | model tests, four-state reset check, signoff's design, bench and coverage checks of both levels, the mutants of both levels, the channel through placement with its early sign-off, floorplan and scan-rule checks, and the top's synthesis with its early sign-off |
 | `make place LEVEL=mee_channel` | the channel through synthesis, floorplan, scan swap, grid and placement with stitching |
 | `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, the timing ECO on the routed database (func repair on the extraction, shift hold repair on the global routes, then one detailed route of every net along its guides), fill and GDS |
