@@ -148,3 +148,26 @@ The shift constraints on run 36's routed database with the same extraction
 read hold at -3.8 ps at SS and -4.5 ps at FF (total -9.3 ps, three
 endpoints in the ring node's chain inputs under zero, and others within
 the ECO's 10 ps margin), so the ECO stage's shift session repairs too.
+
+Run 37: the whole channel again
+-------------------------------
+
+Run 36's build folder was lost when its session ended, before the ECO
+stage's detailed route had finished. Run 37 is ``make gds
+LEVEL=mee_channel OUT=build/ch37`` from an empty folder at commit aca095e,
+whose stages up to and including the routing stage have the same inputs as
+runs 35 and 36. With eight threads pinned, it repeats their figures to the
+tenth of a picosecond:
+
+=============================================  ==============  ==============
+figure (setup at SS / hold at FF, ps)          runs 35 and 36  run 37
+=============================================  ==============  ==============
+clock stage, after repair                      -11.5 / -40.2   -11.5 / -40.2
+global route, before repair                    -65.2 / -18.7   -65.2 / -18.7
+after repair and incremental route             -44.9 / -2.8    -44.9 / -2.8
+=============================================  ==============  ==============
+
+Synthesis took 5 minutes, floorplan to placement 10, the clock tree stage
+25, shift hold 4, and the routing stage's global route and repair about an
+hour before its detailed route started (the clean-clone CI ran beside it
+twice).
