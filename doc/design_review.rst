@@ -850,3 +850,40 @@ The channel's rebuilds to the north budgets traced what limits their inputs.
        root, balanced to the mean), or budgets derived with that term;
        neither is built. Covered by the ``rd_`` paths of each channel run's
        routing stage
+
+Status after runs 36 and 37
+---------------------------
+
+Run 36 detail-routed run 35's database again with the resistance-aware
+global route, and run 37 rebuilds the same channel from synthesis after
+run 36's build folder was lost (the record of run 36).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - #
+     - what was done
+     - what the runs show
+   * - R22, R25
+     - The routing stage's global route uses the router's resistance-aware
+       costs (commit 228ee06), and the ECO stage repairs func on the routed
+       database's extraction and routes every net again along its guides
+       (commits 2fdf545 and 49244f6).
+     - run 36 routed without violations: setup -79.4 ps at SS (total
+       -6.3 ns) and hold -5.0 ps at FF in func, against -130.8 ps and
+       -30.0 ps on run 35; the ECO repair's estimate was +10.1 ps before its
+       detailed route was stopped; no final database since run 18, so not
+       closed
+   * - R31
+     - Unchanged.
+     - run 36's worst routed setup endpoint is the read path's
+       ``beat_data[53]`` behind an ``rd_`` input, no longer the counter
+       cache's ``wb_data``
+   * - Clocks (issue of run 18's slow leaf and ``shift_clk0``)
+     - The resistance-aware route keeps the leaf wires under the north pins
+       on the upper layers.
+     - run 36's routed database, before its ECO, passes the project's clock
+       report in func, shift and capture at SS and FF: clk spread 59.7 ps at
+       SS and 57.1 ps at FF, shift clocks 36.0 to 45.5 ps at SS (run 35's
+       first route: 118.1 ps); sign-off's clock checks have not run on it
