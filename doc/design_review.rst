@@ -880,7 +880,7 @@ run 36's build folder was lost (the record of run 36).
      - run 36's worst routed setup endpoint is the read path's
        ``beat_data[53]`` behind an ``rd_`` input, no longer the counter
        cache's ``wb_data``
-   * - Clocks (issue of run 18's slow leaf and ``shift_clk0``)
+   * - clocks
      - The resistance-aware route keeps the leaf wires under the north pins
        on the upper layers.
      - run 36's routed database, before its ECO, passes the project's clock
