@@ -89,8 +89,10 @@ $(OUT)/route.odb: $(OUT)/route.inputs
 # Repair on the routed database: functional setup and hold first, then
 # shift hold on its result, each in a session of its own
 $(OUT)/eco.inputs: $(OUT)/route.odb FORCE
-	$(call inputs,$(OUT)/route.odb flow/eco.tcl sdc/$(LEVEL).func.sdc sdc/$(LEVEL).shift.sdc $(ROUTE_KIT))
-$(OUT)/eco_func.odb: $(OUT)/eco.inputs
+	$(call inputs,$(OUT)/route.odb flow/eco.tcl flow/extract.tcl sdc/$(LEVEL).func.sdc sdc/$(LEVEL).shift.sdc $(ROUTE_KIT))
+$(OUT)/route.spef: $(OUT)/eco.inputs
+	$(OPENROAD) flow/extract.tcl > $(OUT)/extract.log 2>&1 || (tail -20 $(OUT)/extract.log; exit 1)
+$(OUT)/eco_func.odb: $(OUT)/route.spef
 	ECO_MODE=func $(OPENROAD) flow/eco.tcl > $(OUT)/eco_func.log 2>&1 || (tail -20 $(OUT)/eco_func.log; exit 1)
 $(OUT)/eco.odb: $(OUT)/eco_func.odb
 	ECO_MODE=shift $(OPENROAD) flow/eco.tcl > $(OUT)/eco_shift.log 2>&1 || (tail -20 $(OUT)/eco_shift.log; exit 1)

@@ -25,7 +25,14 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# ASAP7 has one set of extraction rules, so both corners read the same SPEF
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+# Extracting in this session rewrites every wire (flow/extract.tcl), so only
+# a database that is not written again is extracted here.
+proc read_spef_corners {spef} {
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+}
 proc read_extracted {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
@@ -73,15 +80,16 @@ proc destroy_wires {block} {
 }
 
 # Parasitics
-# A routed database is timed on its extraction, as sign-off does. The shift
+# A routed database is timed on its extraction (route.spef, written by
+# flow/extract.tcl in a session of its own), as sign-off does. The shift
 # session reads the functional session's result, whose changed nets wait for
-# the detailed route: its wires are removed and every net is timed on its
-# global route, which the database keeps as guides.
+# the detailed route: every net is timed on its global route, which the
+# database keeps as guides beside the wires.
 set routed [expr {[llength [unrouted_nets $block]] == 0}]
 if {$routed} {
-    read_extracted $out_dir/${result_db}_before.spef
+    read_spef_corners $out_dir/route.spef
 } else {
-    puts "ECO $mode: [destroy_wires $block] wires removed, timed on the global routes"
+    puts "ECO $mode: [llength [unrouted_nets $block]] nets without a wire, every net timed on its global route"
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
@@ -100,8 +108,6 @@ if {![llength $short]} {
     puts "ECO $mode: every check meets its margin, nothing to repair"
 }
 if {![llength $short] && $routed} {
-    # Extraction has rewritten this session's wires (see below), so the
-    # source database is passed on as it was read.
     file copy -force $out_dir/$source_db.odb $out_dir/$result_db.odb
     exit
 }
@@ -152,6 +158,10 @@ if {[llength $short]} {
         global_route -start_incremental
         est::set_parasitics_src placement
     } else {
+        # The wires of the unchanged nets count as used tracks here too.
+        foreach {layer adjustment} $layer_adjustments {
+            set_global_routing_layer_adjustment $layer 0
+        }
         global_route -start_incremental
     }
 
@@ -220,21 +230,60 @@ if {$mode eq "func"} {
     exit
 }
 
-# Detailed route of every net along its guides
-# The router keeps a net's wire and routes only the nets without one, but on
-# this database that did not work twice over. Extraction in the functional
-# session rewrites every wire in order from its driver (RCX), which drops the
-# router's end extensions and patches: on run 35 the router's first iteration
-# then counted 2,606,320 violations. On a routed database that had not been
-# extracted, the router's first iteration on 146 unrouted nets ended with
-# DRT-1231 (a scan enable pin without access point) on a net that had kept its
-# wire. So every signal wire is removed and the whole design is routed again
-# along the global routes, which the incremental routes kept for every
-# unchanged net. It costs a full detailed route.
-puts "ECO $mode: [destroy_wires $block] wires removed, every net routed again along its guides"
+# Detailed route of the nets without a wire
+# The router keeps each net's wire and routes the nets without one, along
+# their guides. On run 35 this failed because the functional session had
+# extracted in-session, which rewrites every wire in order from its driver
+# and drops the router's end extensions and patches (2,606,320 violations in
+# the first iteration); the extraction is now a session of its own. The
+# router can also stop with DRT-1231 (a pin without access point) on a net
+# that kept its wire (run 35's trial, and the sign-off manual's ECO notes):
+# that net's wire is then removed too and the route started again. After
+# five such stops, or any other error, every signal wire is removed and the
+# whole design is routed again along its guides (a full detailed route).
 set drc_report $out_dir/eco_${mode}_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
+proc route_once {drc_report} {
+    file delete $drc_report
+    return [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+}
+proc pin_net {block pin} {
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+        return NULL
+    }
+    return [$iterm getNet]
+}
+puts "ECO $mode: [llength [unrouted_nets $block]] nets without a wire go to the detailed route"
+set stops 0
+set full 0
+while {[route_once $drc_report]} {
+    set message [string trim $::errorInfo]
+    puts "ECO $mode: detailed route stopped: [lindex [split $message \n] 0]"
+    set net NULL
+    if {[regexp {Pin (\S+) does not have access point} $message -> pin]} {
+        set net [pin_net $block $pin]
+    }
+    incr stops
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && $stops <= 5 && !$full} {
+        odb::dbWire_destroy [$net getWire]
+        puts "ECO $mode: wire of [$net getName] removed, route started again"
+    } elseif {!$full} {
+        set full 1
+        puts "ECO $mode: [destroy_wires $block] wires removed, every net routed again along its guides"
+    } else {
+        error "detailed route failed twice in full: $message"
+    }
+}
+puts "ECO $mode: detailed route ended after $stops stops, full route $full"
 if {![file exists $drc_report]} {
     error "detailed route wrote no violation report"
 }
