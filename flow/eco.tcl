@@ -262,14 +262,44 @@ proc pin_net {block pin} {
     }
     return [$iterm getNet]
 }
+# Both stops seen so far were on scan flops' SE pins (a scan enable net of 45
+# pins on run 35's trial, buffer_data[2][37]'s on run 37), so the scan enable
+# nets are routed again with the changed nets.
+set enable_nets 0
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr enable_nets
+}
+puts "ECO $mode: wires of $enable_nets scan enable nets removed"
 puts "ECO $mode: [llength [unrouted_nets $block]] nets without a wire go to the detailed route"
+# The router's error names only its code, so the pin is read from this
+# session's log, where make writes it.
+proc last_stop_pin {log_file} {
+    if {![file exists $log_file]} {
+        return ""
+    }
+    flush stdout
+    set file [open $log_file]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {![llength $pins]} {
+        return ""
+    }
+    return [lindex $pins end]
+}
+set log_file $out_dir/eco_${mode}.log
 set stops 0
 set full 0
 while {[route_once $drc_report]} {
     set message [string trim $::errorInfo]
     puts "ECO $mode: detailed route stopped: [lindex [split $message \n] 0]"
     set net NULL
-    if {[regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    set pin [last_stop_pin $log_file]
+    if {$pin ne "" && [regexp {DRT-1231} $message]} {
         set net [pin_net $block $pin]
     }
     incr stops
