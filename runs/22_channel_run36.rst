@@ -171,3 +171,37 @@ Synthesis took 5 minutes, floorplan to placement 10, the clock tree stage
 25, shift hold 4, and the routing stage's global route and repair about an
 hour before its detailed route started (the clean-clone CI ran beside it
 twice).
+
+The routing stage's detailed route took 3 h 0 min at eight threads
+(``DRT-0267``: 19 h 44 min of processor time, peak 38.0 GB), the CI running
+beside it for its first 45 minutes, and ended with the same wire length as
+run 36, 863,647 um, and no violation. Run 36's record gives 1 h 25 min for
+that route; its log went with its build folder, so that figure could not be
+read again. Run 37's ECO stage with commit 49244f6 repeated run 36's repair
+exactly: setup -79.4 ps at SS and hold -5.0 ps at FF before it, 464 cells
+added, 566 resized, 1,713 nets changed, 2,026 nets left to the shift
+session; the shift session timed shift hold at 6.5 ps at FF on the global
+routes, added 44 hold buffers and left 2,113 nets to the detailed route.
+
+A detailed route of every net at that stage would take as long as the
+routing stage's, about three hours, so the stage was changed to route only
+the nets without a wire (commits 0eb84ab and a8cbe47):
+
+- The routed database is extracted in a session of its own
+  (``flow/extract.tcl``, ``route.spef``), and the functional session reads
+  that SPEF, so no session that writes a database has extracted it and the
+  wires stay as the router drew them.
+- The shift session keeps the wires of the unchanged nets and times every
+  net on its global route; it read the same 6.5 ps and added the same 44
+  buffers as with every wire removed.
+- The detailed route then routes the nets without a wire. Its first try
+  stopped at the start of its first iteration with ``[ERROR DRT-1231] Pin
+  u_datapath.u_write_path/buffer_data\[2\]\[37\]$_DFFE_PP_/SE does not
+  have access point``, after 6 min 50 s of pin access, on a scan enable net
+  of 53 pins that had kept its wire; run 35's trial had stopped the same way
+  on another scan enable net. The router's Tcl error names only the code,
+  so the stage's first fallback, a route of every net, started instead; it
+  was stopped. The stage now removes the wires of the 228 scan enable nets
+  (12,055 pins) with the changed nets, reads a stop's pin from the
+  session's log, removes that net's wire and routes again, up to five
+  times, before it falls back to routing every net.
