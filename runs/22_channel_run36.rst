@@ -152,7 +152,7 @@ the ECO's 10 ps margin), so the ECO stage's shift session repairs too.
 Run 37: the whole channel again
 -------------------------------
 
-Run 36's build folder was lost when its session ended, before the ECO
+Run 36's build folder was lost when its machine was shut down, before the ECO
 stage's detailed route had finished. Run 37 is ``make gds
 LEVEL=mee_channel OUT=build/ch37`` from an empty folder at commit aca095e,
 whose stages up to and including the routing stage have the same inputs as

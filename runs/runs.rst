@@ -311,10 +311,20 @@ tree, global routing or a GDS.
      - :doc:`21_channel_run32`
    * - 36
      - channel
-     - run 35's hold database through a routing stage with the resistance-aware global route (commit 321bd27), detailed routing clean in 1 h 25 min; its ECO stage (commit 49244f6) repaired func and was stopped in its detailed route when the session ended, and its build folder was lost
+     - run 35's hold database through a routing stage with the resistance-aware global route (commit 321bd27), detailed routing clean in 1 h 25 min; its ECO stage (commit 49244f6) repaired func and was stopped in its detailed route when its machine was shut down, and its build folder was lost
      - -65.2 (global route, before repair); -44.9 (after repair); -79.4 (routed, ECO stage's extraction); +10.1 (ECO repair's estimate)
      - -18.7 (global route, before repair); -6.3 (routed)
      - -2.8 at FF (global route, after repair); -5.0 at FF (routed); shift -4.5 at FF and -3.8 at SS (routed)
+     - 0
+     - 0 (router)
+     -
+     - :doc:`22_channel_run36`
+   * - 37
+     - channel
+     - the channel from synthesis with ``make gds`` (commit aca095e), repeating runs 35 and 36 to the tenth of a picosecond through the routing stage (detailed routing clean, 3 h 0 min); its ECO stage (commits 0eb84ab and a8cbe47) repaired func and shift hold and was stopped in its detailed route of the changed nets
+     - -65.2 (global route, before repair); -44.9 (after repair); -79.4 (routed, ECO stage's extraction)
+     - -6.3 (routed)
+     - -5.0 at FF (routed); shift +6.5 at FF on the ECO's global routes before its 44 hold buffers
      - 0
      - 0 (router)
      -

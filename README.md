@@ -56,14 +56,17 @@ read path, finding R31) and -5.0 ps of hold at FF on the ECO stage's
 extraction, and its clock report passed in every mode at SS and FF (clk
 spread 59.7 ps at SS, against 118.1 ps after run 35's first route). The ECO
 stage's detailed route had failed on run 35 because the extraction rewrote
-every wire of the database that it then routed (`runs/22_channel_run36.rst`);
-since commits 2fdf545 and 49244f6 the stage repairs func on the extraction,
-repairs shift hold on the global routes, and detail-routes every net once
-along its guides. Run 36's ECO stage repaired func to +10.1 ps on its
-estimate and was stopped in that detailed route when the session ended; the
-build folder was lost with it. Run 37 rebuilds the channel from synthesis
-with `make gds` at commit aca095e, whose stages up to the routing stage have
-the same inputs as runs 35 and 36. LVT hold buffers, a second repair pass and
+every wire of the database that it then routed (`runs/22_channel_run36.rst`).
+Since commits 0eb84ab and a8cbe47 the routed database is extracted in a
+session of its own, the stage repairs func on that extraction and shift hold
+on the global routes, and the detailed route routes only the nets without a
+wire, with the scan enable nets, on which the router had stopped twice with
+DRT-1231. Run 36's build folder was lost when its machine was shut down. Run 37
+rebuilt the channel from synthesis with `make gds` and repeated runs 35 and 36
+exactly up to the ECO stage's repair (464 cells added, 566 resized, 44 shift
+hold buffers); its ECO detailed route was stopped before it finished, so
+the channel still has no final database, views or sign-off since run 18.
+LVT hold buffers, a second repair pass and
 two changes to the clock tree's leaf parents were each tried on run 25's
 placement and dropped, with their figures in the record.
 
@@ -132,7 +135,7 @@ models. The ASAP7 platform files are read where `$FLOW_HOME` puts them.
 | `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed` (14 steps; 14 passed, 0 failed in 1,872 s (31 minutes) from a clean clone of commit 014d534 with an empty HOME, with run 37's detailed route on eight threads sharing the machine; 1,982 s at commit 08cc352 beside its clock tree and routing stages, and 1,403 s at commit b7803ed beside a routing run. The top's synthesis and early sign-off, started first, make the longest chain) |
 | `make ci` | model tests, four-state reset check, signoff's design, bench and coverage checks of both levels, the mutants of both levels, the channel through placement with its early sign-off, floorplan and scan-rule checks, and the top's synthesis with its early sign-off |
 | `make place LEVEL=mee_channel` | the channel through synthesis, floorplan, scan swap, grid and placement with stitching |
-| `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, the timing ECO on the routed database (func repair on the extraction, shift hold repair on the global routes, then one detailed route of every net along its guides), fill and GDS |
+| `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, the timing ECO on the routed database (extraction in a session of its own, func repair on it, shift hold repair on the global routes, then a detailed route of the changed nets and the scan enable nets), fill and GDS; no run has yet passed the ECO stage's detailed route with this stage (run 37 was stopped in it) |
 | `make abstract top-synth ... top-final top-gds` | the top on the channel's views (LEF and Liberty of each corner, from the final database by default) |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, netlist, DEF, SPEF at maximum, nominal and minimum RC, LEF, Liberty at SS, TT and FF, the SDC of each mode, the pin order and each clock's mean arrival), then reads them back: the pin orders against the LEFs and Liberty, and each level's LEF and Liberty timed against its constraints in a fresh session |
 | `make signoff` | everything from a clean checkout to GDS, `signoff run` of both levels, and the project's own checks below (hours, outside CI) |
