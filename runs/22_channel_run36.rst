@@ -205,3 +205,12 @@ the nets without a wire (commits 0eb84ab and a8cbe47):
   (12,055 pins) with the changed nets, reads a stop's pin from the
   session's log, removes that net's wire and routes again, up to five
   times, before it falls back to routing every net.
+
+With the scan enable nets routed again, run 37's second try at the ECO
+stage's route passed pin access without a stop and went into its first
+iteration with 2,341 nets to route. That iteration still walks the whole
+channel: after 22 min 33 s it stood at 80% with 12,094 violations and
+37.1 GB, against 21,086 at 80% for the routing stage's full route. It was
+stopped there, before its first iteration ended, so whether the
+incremental route closes, and in how long, is not known; the next run of
+``make gds`` from run 37's folder starts again at the shift session.
