@@ -209,8 +209,10 @@ the nets without a wire (commits 0eb84ab and a8cbe47):
 With the scan enable nets routed again, run 37's second try at the ECO
 stage's route passed pin access without a stop and went into its first
 iteration with 2,341 nets to route. That iteration still walks the whole
-channel: after 22 min 33 s it stood at 80% with 12,094 violations and
-37.1 GB, against 21,086 at 80% for the routing stage's full route. It was
-stopped there, before its first iteration ended, so whether the
-incremental route closes, and in how long, is not known; the next run of
-``make gds`` from run 37's folder starts again at the shift session.
+channel: it ended with 18,500 violations after 28 min 35 s (peak 38.0 GB),
+against 36,870 after 36 min 49 s for the routing stage's full route, whose
+next three iterations took 47, 34 and 17 minutes. On this block the
+incremental route therefore saves little of the three hours. It was stopped
+in its second iteration, so whether it closes, and in how long, is not
+known; the next run of ``make gds`` from run 37's folder starts again at the
+shift session (about 10 minutes before the route).
