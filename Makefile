@@ -20,7 +20,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(f for f in j
 KIT := flow/asap7.tcl flow/$(LEVEL).cfg.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn place cts hold route eco final gds image pins ci model signoff clean FORCE
+.PHONY: synth floorplan scan pdn place cts hold route eco final gds image final-image pins ci model signoff clean FORCE
 .PHONY: xcheck scan-rules shift-sim
 
 synth: $(OUT)/synth.v
@@ -35,6 +35,7 @@ eco: $(OUT)/eco.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 image: $(OUT)/place.png
+final-image: $(OUT)/final.png
 
 # Each stage reruns only when the content of its inputs changes. A stage's
 # .inputs file holds their hashes and is rewritten only when one differs.
@@ -108,6 +109,10 @@ $(OUT)/final.gds: $(OUT)/final.odb scripts/def2gds.py
 
 $(OUT)/place.png: $(OUT)/place.odb scripts/layout_image.py
 	$(PYTHON) scripts/layout_image.py $(OUT)/place_boxes.txt $@
+
+# The routed layout's metal layers, drawn from its GDS
+$(OUT)/final.png: $(OUT)/final.gds scripts/gds_image.py
+	$(PYTHON_EXE) scripts/gds_image.py $< $@
 
 # SRAM views for sign-off's power, with the kit's timing and no power of their own
 SRAM_MASTERS := fakeram_256x128 fakeram7_64x256 fakeregfile_128x64

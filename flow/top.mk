@@ -26,7 +26,7 @@ PLACE_VIEWS := $(PLACE_VIEWS_OUT)/mee_channel.lef $(PLACE_VIEWS_OUT)/mee_channel
 TOP_PLACE_ENV := LEVEL=mee_top OUT_DIR=$(TOP_OUT) CHANNEL_DIR=$(PLACE_VIEWS_OUT)
 PLACE_ABSTRACT_ENV := LEVEL=mee_channel OUT_DIR=$(PLACE_VIEWS_OUT) CHANNEL_DB=$(CHANNEL_OUT)/$(PLACE_ABSTRACT_SOURCE).odb CHANNEL_SPEF=$(CHANNEL_OUT)/$(PLACE_ABSTRACT_SOURCE).spef
 
-.PHONY: abstract top-synth top-floorplan top-scan top-pdn top-place top-cts top-hold top-route top-final top-gds top-image bumps
+.PHONY: abstract top-synth top-floorplan top-scan top-pdn top-place top-cts top-hold top-route top-final top-gds top-image top-final-image bumps
 
 abstract: $(CHANNEL_VIEWS)
 top-synth:
@@ -41,6 +41,7 @@ top-route: $(TOP_OUT)/route.odb
 top-final: $(TOP_OUT)/final.odb
 top-gds: $(TOP_OUT)/final.gds
 top-image: $(TOP_OUT)/place.png
+top-final-image: $(TOP_OUT)/final.png
 
 # Channel abstract
 # Each view is written in an OpenROAD session of its own.
@@ -114,6 +115,8 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(CHANNEL_OUT)/final.gds scripts/def2
 # The die is about twenty times as wide as it is high
 $(TOP_OUT)/place.png: $(TOP_OUT)/place.odb scripts/layout_image.py
 	$(PYTHON) scripts/layout_image.py $(TOP_OUT)/place_boxes.txt $@ --width 4000
+$(TOP_OUT)/final.png: $(TOP_OUT)/final.gds scripts/gds_image.py
+	$(PYTHON_EXE) scripts/gds_image.py $< $@ --width 4000
 
 # The bump list is committed for sign-off, so it is copied only on request
 bumps: $(TOP_OUT)/pdn.odb
