@@ -31,7 +31,7 @@ place: $(OUT)/place.odb
 cts: $(OUT)/cts.odb
 hold: $(OUT)/hold.odb
 route: $(OUT)/route.odb
-eco: $(OUT)/eco.odb
+eco: $(OUT)/eco2/eco.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 image: $(OUT)/place.png
@@ -97,10 +97,24 @@ $(OUT)/eco_func.odb: $(OUT)/route.spef
 	ECO_MODE=func $(OPENROAD) flow/eco.tcl > $(OUT)/eco_func.log 2>&1 || (tail -20 $(OUT)/eco_func.log; exit 1)
 $(OUT)/eco.odb: $(OUT)/eco_func.odb
 	ECO_MODE=shift $(OPENROAD) flow/eco.tcl > $(OUT)/eco_shift.log 2>&1 || (tail -20 $(OUT)/eco_shift.log; exit 1)
+# A second round of the same stage on the first one's routed result and its
+# extraction (eco.spef, written with eco.odb), in the folder eco2, where they
+# stand as that round's route.odb and route.spef. The first round's repair
+# estimates its changed nets from placement, and their detailed route moved
+# run 37's setup at SS from the estimate's +10.1 ps to -51.6 ps.
+ECO2 := $(OUT)/eco2
+$(ECO2)/route.spef: $(OUT)/eco.odb
+	@mkdir -p $(ECO2)
+	cp $(OUT)/eco.odb $(ECO2)/route.odb
+	cp $(OUT)/eco.spef $@
+$(ECO2)/eco_func.odb: $(ECO2)/route.spef
+	OUT_DIR=$(ECO2) ECO_MODE=func $(OPENROAD) flow/eco.tcl > $(ECO2)/eco_func.log 2>&1 || (tail -20 $(ECO2)/eco_func.log; exit 1)
+$(ECO2)/eco.odb: $(ECO2)/eco_func.odb
+	OUT_DIR=$(ECO2) ECO_MODE=shift $(OPENROAD) flow/eco.tcl > $(ECO2)/eco_shift.log 2>&1 || (tail -20 $(ECO2)/eco_shift.log; exit 1)
 
 # The final database comes with its netlist, DEF and parasitics
-$(OUT)/final.inputs: $(OUT)/eco.odb FORCE
-	$(call inputs,$(OUT)/eco.odb flow/finish.tcl sdc/$(LEVEL).func.sdc $(ROUTE_KIT))
+$(OUT)/final.inputs: $(ECO2)/eco.odb FORCE
+	$(call inputs,$(ECO2)/eco.odb flow/finish.tcl sdc/$(LEVEL).func.sdc $(ROUTE_KIT))
 $(OUT)/final.odb: $(OUT)/final.inputs
 	$(OPENROAD) flow/finish.tcl > $(OUT)/finish.log 2>&1 || (tail -20 $(OUT)/finish.log; exit 1)
 

@@ -5,9 +5,10 @@ source flow/corners.tcl
 source flow/$::env(LEVEL).route.cfg.tcl
 set out_dir $::env(OUT_DIR)
 
-# A level with an ECO stage (eco_stage 1) finishes the ECO's database
+# A level with an ECO stage (eco_stage 1) finishes the database of its second
+# round (Makefile)
 if {[info exists eco_stage] && $eco_stage} {
-    read_db $out_dir/eco.odb
+    read_db $out_dir/eco2/eco.odb
 } else {
     read_db $out_dir/route.odb
 }
@@ -40,6 +41,12 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
+# The extraction's parasitics reach the first corner only, so FF was timed
+# without wires (run 37: hold -37.7 ps at FF here, +2.9 ps with the SPEF read
+# into FF alone). Both corners read the written SPEF, as the ECO stage does.
+foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/final.spef
+}
 report_corner_slacks {SS FF}
 report_tns -max
 report_tns -min

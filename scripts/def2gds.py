@@ -113,7 +113,10 @@ def main():
     if missing:
         sys.exit(f"def2gds: no layout for {len(missing)} masters, such as {sorted(missing)[:5]}")
 
-    layout.write(args.gds_file)
+    # No time stamps, so that the same database streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.gds_file, options)
     print(f"def2gds: {args.gds_file} with {len(filled)} cell layouts")
 
 
