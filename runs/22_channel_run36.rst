@@ -213,6 +213,85 @@ channel: it ended with 18,500 violations after 28 min 35 s (peak 38.0 GB),
 against 36,870 after 36 min 49 s for the routing stage's full route, whose
 next three iterations took 47, 34 and 17 minutes. On this block the
 incremental route therefore saves little of the three hours. It was stopped
-in its second iteration, so whether it closes, and in how long, is not
-known; the next run of ``make gds`` from run 37's folder starts again at the
-shift session (about 10 minutes before the route).
+in its second iteration, so whether it closes, and in how long, was not
+known then; the next run of ``make gds`` from run 37's folder started again
+at the shift session (below).
+
+Run 37: the ECO stage's route, finished
+---------------------------------------
+
+``make gds LEVEL=mee_channel OUT=build/ch37`` at commit a8cbe47 started
+again at the shift session on the kept functional result. The shift session
+repeated its figures (6.5 ps of shift hold at FF on the global routes, 44
+hold buffers, 88 nets changed, 228 scan enable nets' wires removed, 2,341
+nets to route) and its detailed route closed without a stop:
+
+==========  ===========  ===========
+iteration   violations   minutes
+==========  ===========  ===========
+0           18,500       26.3
+1           4,918        32.1
+2           3,645        7.2
+3           2,392        5.9
+4 to 11     1,780 to 64  3 to 4 each
+12 to 16    17, 12, 12, 12, 0
+==========  ===========  ===========
+
+The route took 1 h 49 min 41 s at eight threads (``DRT-0267``: 10 h 38 min
+of processor time, peak 38.9 GB), against 3 h 0 min for the routing stage's
+full route of the same design, and left 865,932 um of wire and 1,284,410
+vias. Its first two iterations walk the whole channel and take about as
+long as the full route's; the later ones touch only the regions with
+violations, where the full route's third iteration alone took 34 minutes.
+On the new wires the session read shift setup 688.6 ps at SS and shift hold
+8.8 ps at FF.
+
+The finishing stage (filler, netlist, DEF, extraction) then printed setup
++33.7 ps at SS and hold -37.7 ps at FF in func, the hold misses on the
+counter cache's tag SRAM pins with the SRAM's clock 43 ps after the
+launching register's. A session with FF alone and the written SPEF read
++2.9 ps of hold on the same database (launch clock 199.0 ps, not 131.7):
+the stage's in-session extraction had given its parasitics to the first
+corner only, so FF was timed without wires. The stage now reads the written
+SPEF into both corners, as the ECO stage does (commit af0ca8e), and the
+same database then reads:
+
+=====================  =====================  =======
+func (ps)              SS                     FF
+=====================  =====================  =======
+setup, worst (total)   -51.6 (-3,019.8)       +142.5
+hold, worst            +26.7                  +0.5
+=====================  =====================  =======
+
+So the first ECO round's estimate of +10.1 ps at SS became -51.6 ps once
+its changed nets were routed. A session with SS alone lists 281 failing
+endpoints: 150 ``beat_data`` registers of the read path behind ``rd_``
+inputs (finding R31's window, each behind a chain of hold buffers), 103
+``hazard_addr`` registers of the request intake and 13 ``request_addr``
+behind ``req_`` inputs, and a few others. The repair estimates the nets
+that it changes from placement; how each of these paths moved from the
+estimate to its routed wires was not traced. The ECO stage therefore runs a second round on the first one's routed
+result and its extraction (commit af0ca8e); its changed nets are fewer, so
+its estimate errs on fewer paths. GDS files are now written without time
+stamps, so a database streams to the same bytes.
+
+Run 37: the ECO stage's second round
+------------------------------------
+
+``make gds LEVEL=mee_channel OUT=build/ch37`` at commit af0ca8e took the
+first round's routed database and its extraction into the second round. Its
+functional session read the finishing stage's figures (setup -51.6 ps at SS,
+hold +0.5 ps at FF) and repaired 452 setup endpoints: 367 cells resized
+(229 of them to a faster threshold voltage in place, 138 to a larger size),
+3 buffers and 17 hold buffers added, 553 nets changed, with an estimate of
++10.0 ps of setup. The shift session read 5.4 ps of shift hold at FF on the
+global routes, added 4 hold buffers and sent 1,023 nets to the detailed
+route, 228 of them the scan enable nets.
+
+The first try of that route was killed by the kernel's out-of-memory killer
+in its first iteration (37.1 GB resident), when a CI run from a clean clone
+was started beside it; the CI's placement step was stopped too, so that CI
+run counts for nothing. The route was started again alone. Its first
+iteration ended with 16,221 violations in 28 min 10 s, against 18,500 for
+the first round's 2,341 nets, so most of that iteration's violations come
+with the scan enable nets, which both rounds route again.

@@ -64,8 +64,17 @@ wire, with the scan enable nets, on which the router had stopped twice with
 DRT-1231. Run 36's build folder was lost when its machine was shut down. Run 37
 rebuilt the channel from synthesis with `make gds` and repeated runs 35 and 36
 exactly up to the ECO stage's repair (464 cells added, 566 resized, 44 shift
-hold buffers); its ECO detailed route was stopped before it finished, so
-the channel still has no final database, views or sign-off since run 18.
+hold buffers). Its ECO route of the 2,341 changed and scan enable nets
+closed without violations in 1 h 50 min (the full route took 3 h 0 min),
+but on the routed result setup at SS read -51.6 ps (total -3.02 ns, 281
+endpoints, most behind `rd_` and `req_` inputs) against the repair's
+estimate of +10.1 ps, with hold +0.5 ps at FF. The finishing stage had
+printed -37.7 ps of hold at FF there because its extraction reached only the
+SS corner; it now reads its SPEF into both (commit af0ca8e). The ECO stage
+now runs a second round on the first one's routed result and extraction;
+on run 37 it estimated +10.0 ps, and its detailed route of 1,023 nets is the
+run in progress when this was written, so the channel still has no final
+database, views or sign-off after run 18.
 LVT hold buffers, a second repair pass and
 two changes to the clock tree's leaf parents were each tried on run 25's
 placement and dropped, with their figures in the record.
@@ -75,8 +84,9 @@ route, where shift hold needed 1,573 buffers instead of 10,348, but its
 detailed route was stopped for memory. Review finding R30 traced most of the
 rest of the top's port miss to the clock stage's wire estimate, which the
 flow has changed but no top has been routed with. The top is placed on run
-35's clock-stage views (`make top-place`, setup +2.8 ps) and waits for that
-channel's final views. The top's stages of runs 21 and 22 ran by hand with
+37's clock-stage views (`make top-place CHANNEL_OUT=build/ch37`, setup
++11.3 ps at placement, commit bcca718) and waits for that channel's final
+views. The top's stages of runs 21 and 22 ran by hand with
 make's commands in folders of their own and were then copied into the top's
 build folder, so those two layouts are not reproducible by `make` as they
 stand.
@@ -135,7 +145,7 @@ models. The ASAP7 platform files are read where `$FLOW_HOME` puts them.
 | `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed` (14 steps; 14 passed, 0 failed in 1,872 s (31 minutes) from a clean clone of commit 014d534 with an empty HOME, with run 37's detailed route on eight threads sharing the machine; 1,982 s at commit 08cc352 beside its clock tree and routing stages, and 1,403 s at commit b7803ed beside a routing run. The top's synthesis and early sign-off, started first, make the longest chain) |
 | `make ci` | model tests, four-state reset check, signoff's design, bench and coverage checks of both levels, the mutants of both levels, the channel through placement with its early sign-off, floorplan and scan-rule checks, and the top's synthesis with its early sign-off |
 | `make place LEVEL=mee_channel` | the channel through synthesis, floorplan, scan swap, grid and placement with stitching |
-| `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, the timing ECO on the routed database (extraction in a session of its own, func repair on it, shift hold repair on the global routes, then a detailed route of the changed nets and the scan enable nets), fill and GDS; no run has yet passed the ECO stage's detailed route with this stage (run 37 was stopped in it) |
+| `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, the timing ECO on the routed database (extraction in a session of its own, func repair on it, shift hold repair on the global routes, then a detailed route of the changed nets and the scan enable nets), fill and GDS; the ECO stage runs twice, the second round on the first one's routed result (run 37's first round routed clean in 1 h 50 min) |
 | `make abstract top-synth ... top-final top-gds` | the top on the channel's views (LEF and Liberty of each corner, from the final database by default) |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, netlist, DEF, SPEF at maximum, nominal and minimum RC, LEF, Liberty at SS, TT and FF, the SDC of each mode, the pin order and each clock's mean arrival), then reads them back: the pin orders against the LEFs and Liberty, and each level's LEF and Liberty timed against its constraints in a fresh session |
 | `make signoff` | everything from a clean checkout to GDS, `signoff run` of both levels, and the project's own checks below (hours, outside CI) |
