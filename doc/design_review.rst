@@ -855,8 +855,9 @@ Status after runs 36 and 37
 ---------------------------
 
 Run 36 detail-routed run 35's database again with the resistance-aware
-global route, and run 37 rebuilds the same channel from synthesis after
-run 36's build folder was lost (the record of run 36).
+global route, and run 37 rebuilt the same channel from synthesis after
+run 36's build folder was lost, through two ECO rounds to a final database
+(the record of run 36).
 
 .. list-table::
    :header-rows: 1
@@ -872,14 +873,20 @@ run 36's build folder was lost (the record of run 36).
        (commits 2fdf545 and 49244f6).
      - run 36 routed without violations: setup -79.4 ps at SS (total
        -6.3 ns) and hold -5.0 ps at FF in func, against -130.8 ps and
-       -30.0 ps on run 35; the ECO repair's estimate was +10.1 ps before its
-       detailed route was stopped; no final database since run 18, so not
-       closed
+       -30.0 ps on run 35; run 37 repeated it and its two ECO rounds (the
+       second on the first one's routed result, commit af0ca8e) each
+       estimated about +10 ps and each left about 47 to 62 ps less once
+       routed: -36.7 ps at SS (total -2.87 ns) and hold +0.7 ps at FF on its
+       final database, so not closed
    * - R31
      - Unchanged.
      - run 36's worst routed setup endpoint is the read path's
        ``beat_data[53]`` behind an ``rd_`` input, no longer the counter
-       cache's ``wb_data``
+       cache's ``wb_data``; on run 37's final database the worst are
+       ``req_valid`` into ``rk_idle`` and the request intake, and ``rd_data``
+       into ``beat_data``, each capture clock about 51 ps ahead of the
+       reference at SS, with the ``rd_`` paths within 1 ps of hold at FF:
+       the window that R31 describes, which the ECO stage cannot open
    * - clocks
      - The resistance-aware route keeps the leaf wires under the north pins
        on the upper layers.

@@ -295,3 +295,32 @@ run counts for nothing. The route was started again alone. Its first
 iteration ended with 16,221 violations in 28 min 10 s, against 18,500 for
 the first round's 2,341 nets, so most of that iteration's violations come
 with the scan enable nets, which both rounds route again.
+The route closed without violations after 33 iterations (0 to 32), with 18
+violations left from iteration 13 to 15 and 5 to 2 from 20 to 31. It took
+2 h 44 min 51 s (``DRT-0267``: 13 h 35 min of processor time, peak 38.3 GB),
+longer than the first round's 1 h 50 min for fewer nets, and left 866,745
+um of wire and 1,288,038 vias. Shift read 688.4 ps of setup at SS and 7.8 ps
+of hold at FF on the new wires. The finishing stage (commit af0ca8e) then
+read, with its SPEF in both corners:
+
+=====================  =====================  =======
+func (ps)              SS                     FF
+=====================  =====================  =======
+setup, worst (total)   -36.7 (-2,873.0)       +125.5
+hold, worst            +26.7                  +0.7
+=====================  =====================  =======
+
+The second round's estimate of +10.0 ps became -36.7 ps, as the first
+round's +10.1 ps had become -51.6 ps, and the total moved only from -3.02 to
+-2.87 ns. Another round would repeat that. The worst paths are the same
+class as before: ``req_valid`` into ``rk_idle`` and the request intake's
+registers, and ``rd_data`` into the read path's ``beat_data``. On the worst
+of them the capture register's clock arrives at 333.2 ps at SS against
+384.2 ps for the port's reference, the mean arrival, so the register loses
+51 ps of the 1,000 ps cycle before any logic, while at FF the ``rd_`` paths
+sit within 1 ps of hold behind their hold buffers. That is finding R31's
+cause, the north port registers' clock tracking the corners differently
+from the reference, and no repair of the data paths on the routed database
+can open the window; the clock fix that R31 names (a branch for the north
+port registers balanced to the mean arrival at both corners) is a change
+to the clock tree stage, and is not built.

@@ -71,10 +71,15 @@ endpoints, most behind `rd_` and `req_` inputs) against the repair's
 estimate of +10.1 ps, with hold +0.5 ps at FF. The finishing stage had
 printed -37.7 ps of hold at FF there because its extraction reached only the
 SS corner; it now reads its SPEF into both (commit af0ca8e). The ECO stage
-now runs a second round on the first one's routed result and extraction;
-on run 37 it estimated +10.0 ps, and its detailed route of 1,023 nets is the
-run in progress when this was written, so the channel still has no final
-database, views or sign-off after run 18.
+now runs a second round on the first one's routed result and extraction; on
+run 37 it estimated +10.0 ps, routed its 1,023 nets clean in 2 h 45 min and
+left setup at -36.7 ps at SS (total -2.87 ns) with hold +0.7 ps at FF on the
+final database. The failing paths are finding R31's: the north port
+registers' clock arrives about 51 ps before the ports' reference at SS, while
+the `rd_` paths sit within 1 ps of hold at FF, so no repair of the data
+paths opens the window; R31's fix is a change to the clock tree stage and is
+not built. Run 37's final database is the first since run 18; its sign-off
+run is recorded in `runs/22_channel_run36.rst`.
 LVT hold buffers, a second repair pass and
 two changes to the clock tree's leaf parents were each tried on run 25's
 placement and dropped, with their figures in the record.
@@ -145,7 +150,7 @@ models. The ASAP7 platform files are read where `$FLOW_HOME` puts them.
 | `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed` (14 steps; 14 passed, 0 failed in 1,872 s (31 minutes) from a clean clone of commit 014d534 with an empty HOME, with run 37's detailed route on eight threads sharing the machine; 1,982 s at commit 08cc352 beside its clock tree and routing stages, and 1,403 s at commit b7803ed beside a routing run. The top's synthesis and early sign-off, started first, make the longest chain) |
 | `make ci` | model tests, four-state reset check, signoff's design, bench and coverage checks of both levels, the mutants of both levels, the channel through placement with its early sign-off, floorplan and scan-rule checks, and the top's synthesis with its early sign-off |
 | `make place LEVEL=mee_channel` | the channel through synthesis, floorplan, scan swap, grid and placement with stitching |
-| `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, the timing ECO on the routed database (extraction in a session of its own, func repair on it, shift hold repair on the global routes, then a detailed route of the changed nets and the scan enable nets), fill and GDS; the ECO stage runs twice, the second round on the first one's routed result (run 37's first round routed clean in 1 h 50 min) |
+| `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, the timing ECO on the routed database (extraction in a session of its own, func repair on it, shift hold repair on the global routes, then a detailed route of the changed nets and the scan enable nets), fill and GDS; the ECO stage runs twice, the second round on the first one's routed result (run 37: about 1 h 45 min from synthesis to the routing stage's detailed route, 3 h 0 min for that route, 1 h 50 min and 2 h 45 min for the two ECO routes) |
 | `make abstract top-synth ... top-final top-gds` | the top on the channel's views (LEF and Liberty of each corner, from the final database by default) |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, netlist, DEF, SPEF at maximum, nominal and minimum RC, LEF, Liberty at SS, TT and FF, the SDC of each mode, the pin order and each clock's mean arrival), then reads them back: the pin orders against the LEFs and Liberty, and each level's LEF and Liberty timed against its constraints in a fresh session |
 | `make signoff` | everything from a clean checkout to GDS, `signoff run` of both levels, and the project's own checks below (hours, outside CI) |
