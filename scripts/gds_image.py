@@ -61,11 +61,14 @@ def main():
         node.fill_color = colour
         node.frame_color = colour
         node.dither_pattern = 0
-        node.transparent = True
+        node.transparent = False
         view.insert_layer(view.end_layers(), node)
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
+    # Cell outlines and instance names would cover the wires
+    view.set_config("cell-box-visible", "false")
+    view.set_config("inst-label-font", "-1")
     view.max_hier()
     view.zoom_box(box)
 

@@ -17,6 +17,14 @@ The picture is the channel after detailed placement (run 18), drawn by
 SRAMs at the east end, the pad FIFO's register files at the centre under the
 north pin strip.
 
+![The channel routed](doc/images/channel_routed_run37.png)
+
+The channel's final database of run 37 (commit af0ca8e), drawn from its GDS
+by `scripts/gds_image.py` (`make final-image`), one colour a layer and upper
+layers over lower ones: M6 (purple) over the north strip and the SRAMs, M5
+(red), M4 (orange), M3 (green), M2 (blue). The SRAM models are empty in the
+GDS, so their areas show only the wires that cross them.
+
 ![The top after detailed placement](doc/images/top_placed_run22.png)
 
 The top after detailed placement (run 22), drawn by the same script: the
