@@ -324,3 +324,37 @@ from the reference, and no repair of the data paths on the routed database
 can open the window; the clock fix that R31 names (a branch for the north
 port registers balanced to the mean arrival at both corners) is a change
 to the clock tree stage, and is not built.
+
+Run 37: sign-off
+----------------
+
+``signoff run signoff/mee_channel.toml -D channel=build/ch37 --out
+build/signoff/ch37 -j 12`` on the final database (commit af0ca8e, 60
+minutes, beside a CI run and the clock report) ended SIGNOFF FAIL with 25
+checks passing, among them equiv, lvs, drc, grid, ir, power, gatesim,
+routing, corners, constrained and sdc. Its lines:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 1812 s
+           fail pending/*: nothing fails under the pending row mee_channel:electrical: remove the row
+   OPEN  slack        55 of 57 items passed, 1819 s
+           fail setup/func/SS: -0.043583 ns (at least 0), req_valid to rk_idle$_SDFF_PP0_/D; 327 of 24059 endpoints miss, by 4.81 ns in all
+   FAIL  clocks       24 of 25 items passed, 3590 s
+           fail pending/*: nothing fails under the pending row mee_channel:clocks: remove the row
+   FAIL  record       16 of 19 items passed, 0 s
+           fail hold_slack_ns: 0.004461, recorded as -0.026224 (within 0.02)
+           fail power_mw: 69.875, recorded as 94.42 (within 1.89)
+           fail setup_slack_ns: -0.043583, recorded as -0.012031 (within 0.02)
+
+So the write buffer's slow leaf, the counter cache's port skew and the 13
+slew pins of run 18 are gone, and their pending rows are removed. Setup at
+SS reads -43.6 ps (the flow's own reading: -36.7 ps), the same class as
+above. The record compares with run 18's figures, which only a whole run
+with ``--record`` writes again; that has not been run on run 37. The
+project's clock report (``make final-checks``) passes in func, shift and
+capture at SS and FF (clk spread 59.7 ps at SS and 57.1 ps at FF, mean
+insertion 363.2 ps at SS), and its floorplan check fails one item:
+utilization 0.572 against the window 0.47 to 0.57, with the ECO's cells.
+The CI from a clean clone with an empty HOME at commit 60cb455 passed 14 of
+14 steps in 2,015 s beside this sign-off.

@@ -321,7 +321,7 @@ tree, global routing or a GDS.
      - :doc:`22_channel_run36`
    * - 37
      - channel
-     - the channel from synthesis with ``make gds`` (commit aca095e), repeating runs 35 and 36 to the tenth of a picosecond through the routing stage (detailed routing clean, 3 h 0 min); its ECO stage's first round (commit a8cbe47) routed its 2,341 changed and scan enable nets clean in 1 h 50 min; the finishing stage's FF timing fixed and a second ECO round added (commit af0ca8e), whose 1,023 nets routed clean in 2 h 45 min; final database and GDS
+     - the channel from synthesis with ``make gds`` (commit aca095e), repeating runs 35 and 36 to the tenth of a picosecond through the routing stage (detailed routing clean, 3 h 0 min); its ECO stage's first round (commit a8cbe47) routed its 2,341 changed and scan enable nets clean in 1 h 50 min; the finishing stage's FF timing fixed and a second ECO round added (commit af0ca8e), whose 1,023 nets routed clean in 2 h 45 min; final database and GDS; sign-off: setup -43.6 ps at SS on 327 endpoints, hold +4.5 ps at FF, every other check passing (SIGNOFF FAIL on that, two stale pending rows and run 18's record)
      - -65.2 (global route, before repair); -44.9 (after repair); -79.4 (routed, ECO stage's extraction); +10.1 (first ECO round's estimate); -51.6 (after the first round's route, 281 endpoints); +10.0 (second round's estimate); -36.7 (final)
      - -6.3 (routed); -3.02 (after the first round); -2.87 (final)
      - -5.0 at FF (routed); +0.5 at FF after the first round; +0.7 at FF (final); shift +7.8 at FF (final)

@@ -86,8 +86,12 @@ final database. The failing paths are finding R31's: the north port
 registers' clock arrives about 51 ps before the ports' reference at SS, while
 the `rd_` paths sit within 1 ps of hold at FF, so no repair of the data
 paths opens the window; R31's fix is a change to the clock tree stage and is
-not built. Run 37's final database is the first since run 18; its sign-off
-run is recorded in `runs/22_channel_run36.rst`.
+not built. Run 37's final database is the first since run 18. Its whole
+`signoff run` passes every check but the open setup at SS (-43.6 ps on 327
+endpoints, hold +4.5 ps at FF), with DRC, LVS, IR, power, clocks and
+electrical passing, and ends SIGNOFF FAIL only on that miss, two pending rows
+that had nothing left to hold (removed since) and its record of run 18's
+figures (`runs/22_channel_run36.rst`).
 LVT hold buffers, a second repair pass and
 two changes to the clock tree's leaf parents were each tried on run 25's
 placement and dropped, with their figures in the record.
@@ -122,15 +126,15 @@ synthesis (246.8 ps with the change); the function is unchanged.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C), 5% OCV, 30 ps | slack >= 0 | channel -12.0 ps on 3 of 24,059 endpoints; top -175.8 ps on 3,774 of 13,377 (controller inputs into the channels); flat timing -209.5 ps on run 22 with the port reference on the top's own registers as in sign-off (it read -110.1 ps with the reference 100 ps early); sign-off on the channel's views with their derated checks -211.8 ps | runs 18, 21, 22 |
-| hold at FF, 8 ps | slack >= 0 | channel -26.2 ps on 1 endpoint; top -48.6 ps on 237 endpoints in func (output hold -23.7 ps), -73.4 ps in shift (-78.9 ps at SS) | runs 18, 22 |
+| core clock, setup at SS (0.63 V, 100 C), 5% OCV, 30 ps | slack >= 0 | channel -43.6 ps on 327 of 24,059 endpoints (4.81 ns in all; sign-off on run 37, commit af0ca8e, behind `req_` and `rd_` inputs, finding R31), -12.0 ps on run 18 to the budgets before R22; top -175.8 ps on 3,774 of 13,377 (controller inputs into the channels); flat timing -209.5 ps on run 22 with the port reference on the top's own registers as in sign-off (it read -110.1 ps with the reference 100 ps early); sign-off on the channel's views with their derated checks -211.8 ps | runs 18, 21, 22 |
+| hold at FF, 8 ps | slack >= 0 | channel +4.5 ps (sign-off on run 37), -26.2 ps on run 18; top -48.6 ps on 237 endpoints in func (output hold -23.7 ps), -73.4 ps in shift (-78.9 ps at SS) | runs 18, 22 |
 | throughput | 1 line per 25 cycles (`bench_line_cycles` <= 25) | 25 (channel bench, and the workload fails above 25.00) | runs 10, 18 |
 | counter-hit data pads | within 32 cycles (`bench_max_pad_latency_cycles`) | 29 | run 18 |
 | SLVT share | at most 25% of cells | channel 1.0%, top 14.3% (final) | runs 18, 22 |
 | size | twice the plan's corrected figures: 160,000 cells for a channel (plan 80,000) and 40,000 for the top's own logic (plan 20,000) | channel 89,063 and top 20,088 logic cells at synthesis; 8 x 109,629 + 54,189 = 931,221 placed cells in all, against the requirements' estimate of 227,000 | runs 18, 22 |
 | channel outline | about 3:1, long side north, 52% utilization; die at most 39,570 um² as frozen | 340.2 x 113.4 um core (die 342.36 x 115.56 um, 39,563 um²), 53% placed, 57% final | run 18 |
 | top | channels at most 10 um apart, routing to M7; die at most 428,600 um² as frozen | 7.56 um gaps, 2,799.6 x 153.1 um die (core 2,798.5 x 152.0 um, 76% used counting the channels), routed on M2 to M7 with no violation | runs 14, 22 |
-| clock trees | spread at most 100 ps at each level at SS and FF; insertion at most 450 ps in a channel and 1,100 ps for the top's clk and ring_clk, shift phases reported | channel clk 362 ps mean insertion, spread 172 ps at SS and 145 ps at FF (one slow leaf in the write buffer), shift_clk0 296 ps; top clk 1,035 ps and ring_clk 1,055 ps mean insertion with 159 ps of spread at SS, shift clocks 1,127 to 1,285 ps | runs 18, 22 |
+| clock trees | spread at most 100 ps at each level at SS and FF; insertion at most 450 ps in a channel and 1,100 ps for the top's clk and ring_clk, shift phases reported | channel clk 363.2 ps mean insertion at SS (at most 403.4 ps), spread 59.7 ps at SS and 57.1 ps at FF, shift clocks 36.2 to 45.6 ps at SS, `make final-checks` and sign-off's clocks check passing on run 37 (run 18: 172 ps, shift_clk0 296 ps); top clk 1,035 ps and ring_clk 1,055 ps mean insertion with 159 ps of spread at SS, shift clocks 1,127 to 1,285 ps | runs 18, 22 |
 | static IR, functional | 1.0% in a channel, 1.4% at the top, at simulated peak | channel VDD 0.69%, VSS 0.54% at 69.3 mW with each SRAM counted once (0.98% and 1.02% at 94.4 mW with them counted twice); top VDD 1.85%, VSS 1.48% by `make spread-ir` with each channel spread by its power map, worst at the key bus clock taps in the south strip (sign-off's check, channels loaded at their via landings: 1.80% and 1.48% at 94.4 mW) | runs 18, 22 |
 | static IR, shift window | same shares, at 1.25 times each 2.5 ns window's power | channel 0.193% at worst (window 3) against 1.25%; top 0.323% on VDD and 0.280% on VSS at worst (window 3) against 1.75%, with each channel spread by its window's power map (0.98% with each channel loaded on its centre line) | runs 18, 22 |
 | DRC, LVS, antennas | clean | channel DRC and LVS pass; top LVS passes (no LVS deck in the kit, metal traced to pins) and top DRC passes in the judged rules on the 896 windows that the deck drew; the kit has no antenna rules | runs 18, 22 |
@@ -155,7 +159,7 @@ models. The ASAP7 platform files are read where `$FLOW_HOME` puts them.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed` (14 steps; 14 passed, 0 failed in 1,872 s (31 minutes) from a clean clone of commit 014d534 with an empty HOME, with run 37's detailed route on eight threads sharing the machine; 1,982 s at commit 08cc352 beside its clock tree and routing stages, and 1,403 s at commit b7803ed beside a routing run. The top's synthesis and early sign-off, started first, make the longest chain) |
+| `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed` (14 steps; 14 passed, 0 failed in 2,015 s (34 minutes) from a clean clone of commit 60cb455 with an empty HOME, beside run 37's sign-off on twelve jobs; 1,872 s at commit 014d534 beside a detailed route; 1,982 s at commit 08cc352 beside its clock tree and routing stages, and 1,403 s at commit b7803ed beside a routing run. The top's synthesis and early sign-off, started first, make the longest chain) |
 | `make ci` | model tests, four-state reset check, signoff's design, bench and coverage checks of both levels, the mutants of both levels, the channel through placement with its early sign-off, floorplan and scan-rule checks, and the top's synthesis with its early sign-off |
 | `make place LEVEL=mee_channel` | the channel through synthesis, floorplan, scan swap, grid and placement with stitching |
 | `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, the timing ECO on the routed database (extraction in a session of its own, func repair on it, shift hold repair on the global routes, then a detailed route of the changed nets and the scan enable nets), fill and GDS; the ECO stage runs twice, the second round on the first one's routed result (run 37: about 1 h 45 min from synthesis to the routing stage's detailed route, 3 h 0 min for that route, 1 h 50 min and 2 h 45 min for the two ECO routes) |
