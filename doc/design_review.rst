@@ -893,4 +893,8 @@ run 36's build folder was lost, through two ECO rounds to a final database
      - run 36's routed database, before its ECO, passes the project's clock
        report in func, shift and capture at SS and FF: clk spread 59.7 ps at
        SS and 57.1 ps at FF, shift clocks 36.0 to 45.5 ps at SS (run 35's
-       first route: 118.1 ps); sign-off's clock checks have not run on it
+       first route: 118.1 ps); sign-off's clock checks have not run on it;
+       on run 37's final database both the project's clock report and
+       sign-off's clocks and electrical checks pass (spread 59.7 ps at SS,
+       57.1 ps at FF), so the write buffer's slow leaf, the counter cache's
+       port skew and the slew pins of run 18 are closed there
