@@ -31,7 +31,7 @@ place: $(OUT)/place.odb
 cts: $(OUT)/cts.odb
 hold: $(OUT)/hold.odb
 route: $(OUT)/route.odb
-eco: $(OUT)/eco2/eco.odb
+eco: $(OUT)/eco3/eco.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 image: $(OUT)/place.png
@@ -112,9 +112,26 @@ $(ECO2)/eco_func.odb: $(ECO2)/route.spef
 $(ECO2)/eco.odb: $(ECO2)/eco_func.odb
 	OUT_DIR=$(ECO2) ECO_MODE=shift $(OPENROAD) flow/eco.tcl > $(ECO2)/eco_shift.log 2>&1 || (tail -20 $(ECO2)/eco_shift.log; exit 1)
 
+# A third round on the second one's routed result swaps cells on the paths
+# that miss setup at SS to a faster threshold voltage, timed on that result's
+# extraction (flow/eco_vt.tcl). The flavours share their outlines and pins, so
+# no wire changes and the extraction stays true. Run 37's second round routed
+# to -36.7 ps from an estimate of +10.0 ps, most of its moves being such swaps
+# timed on placement estimates. A shift session then times shift mode on the
+# result (flow/eco_vt_shift.tcl) and stops the flow if a swap broke it.
+ECO3 := $(OUT)/eco3
+$(ECO3)/route.spef: $(ECO2)/eco.odb
+	@mkdir -p $(ECO3)
+	cp $(ECO2)/eco.odb $(ECO3)/route.odb
+	cp $(ECO2)/eco.spef $@
+$(ECO3)/eco_func.odb: $(ECO3)/route.spef flow/eco_vt.tcl flow/eco_vt_procs.tcl flow/$(LEVEL).eco3.cfg.tcl
+	OUT_DIR=$(ECO3) $(OPENROAD) flow/eco_vt.tcl > $(ECO3)/eco_vt.log 2>&1 || (tail -20 $(ECO3)/eco_vt.log; exit 1)
+$(ECO3)/eco.odb: $(ECO3)/eco_func.odb flow/eco_vt_shift.tcl
+	OUT_DIR=$(ECO3) $(OPENROAD) flow/eco_vt_shift.tcl > $(ECO3)/eco_shift.log 2>&1 || (tail -20 $(ECO3)/eco_shift.log; exit 1)
+
 # The final database comes with its netlist, DEF and parasitics
-$(OUT)/final.inputs: $(ECO2)/eco.odb FORCE
-	$(call inputs,$(ECO2)/eco.odb flow/finish.tcl sdc/$(LEVEL).func.sdc $(ROUTE_KIT))
+$(OUT)/final.inputs: $(ECO3)/eco.odb FORCE
+	$(call inputs,$(ECO3)/eco.odb flow/finish.tcl sdc/$(LEVEL).func.sdc $(ROUTE_KIT))
 $(OUT)/final.odb: $(OUT)/final.inputs
 	$(OPENROAD) flow/finish.tcl > $(OUT)/finish.log 2>&1 || (tail -20 $(OUT)/finish.log; exit 1)
 
