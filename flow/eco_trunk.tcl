@@ -7,7 +7,8 @@
 # from req_valid through two such buffers, needed only by req_ready's hold.
 # This stage gives each such chain to the loads that need it, through new
 # buffers of the chain's cell, and connects the trunk's buffer straight to
-# the port (flow/eco_trunk_procs.tcl); it judges on the routed database's
+# the port; where every load needs the chain but has hold slack to spare, one
+# of its buffers goes (flow/eco_trunk_procs.tcl); it judges on the routed database's
 # extraction, routes the changed nets along new guides and leaves every other
 # wire as it is. The extraction and a threshold-voltage round follow
 # (Makefile).
@@ -60,7 +61,11 @@ for {set round 1} {$round <= 3} {incr round} {
             incr index
             incr done
             lappend splits [list [$port_net getName] [lmap buffer $chain {$buffer getName}] {*}$result]
-            puts "ECO trunk: [$port_net getName] through [llength $chain] hold buffers into [lindex $result 0]: [lindex $result 1] loads keep the chain with [lindex $result 4] new buffers (hold at FF [format %.1f [lindex $result 5]] ps before the route), [lindex $result 2] loads move to the port; the chain took [format %.1f [lindex $result 3]] ps at FF"
+            if {[llength $result] > 6} {
+                puts "ECO trunk: [$port_net getName] through [llength $chain] hold buffers into [lindex $result 0]: every load needs the chain (hold at FF [format %.1f [lindex $result 5]] ps), so [lindex $result 6] ([format %.1f [lindex $result 7]] ps at FF) is removed"
+            } else {
+                puts "ECO trunk: [$port_net getName] through [llength $chain] hold buffers into [lindex $result 0]: [lindex $result 1] loads keep the chain with [lindex $result 4] new buffers (hold at FF [format %.1f [lindex $result 5]] ps before the route), [lindex $result 2] loads move to the port; the chain took [format %.1f [lindex $result 3]] ps at FF"
+            }
         }
     }
     vt_report "round $round"
@@ -68,7 +73,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 set file [open $out_dir/eco_trunk.txt w]
-puts $file "# port, chain, trunk buffer, loads kept, loads moved, chain ps at FF, new buffers, hold ps at FF of the kept loads before the route"
+puts $file "# port, chain, trunk buffer, loads kept, loads moved, chain ps at FF, new buffers, hold ps at FF of the kept loads before the route (before the removal), and for a removal the chain buffer removed and its ps at FF"
 foreach split $splits {
     puts $file [join $split "\t"]
 }
@@ -142,19 +147,45 @@ proc pin_net {block pin} {
     }
     return [$iterm getNet]
 }
+# On run 37 the first try stopped 20 minutes in on a scan flop's SE pin
+# (DRT-1231), and the pin could not be read back from the log, which the
+# router had not yet flushed. A stop whose pin cannot be read then removes
+# the wires of every scan enable net, as the ECO stage's shift session does
+# ahead of its route (flow/eco.tcl), and routes again; that fallback has not
+# run yet.
+proc destroy_enable_wires {block} {
+    set count 0
+    foreach inst [$block getInsts] {
+        set iterm [$inst findITerm SE]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr count
+    }
+    return $count
+}
 set stops 0
+set enables_removed 0
 while {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
     incr stops
-    set pin [last_stop_pin $log_file]
-    set net NULL
-    if {$pin ne "" && [regexp {DRT-1231} $message]} {
-        set net [pin_net $block $pin]
-    }
-    if {$net eq "NULL" || [$net getWire] eq "NULL" || $stops > 5} {
+    if {$stops > 5 || ![regexp {DRT-1231} $message]} {
         error "detailed route stopped: $message"
     }
-    odb::dbWire_destroy [$net getWire]
-    puts "ECO trunk: detailed route stopped on $pin, wire of [$net getName] removed, route started again"
+    set pin [last_stop_pin $log_file]
+    set net NULL
+    if {$pin ne ""} {
+        set net [pin_net $block $pin]
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "ECO trunk: detailed route stopped on $pin, wire of [$net getName] removed, route started again"
+    } elseif {!$enables_removed} {
+        set enables_removed 1
+        puts "ECO trunk: detailed route stopped on a pin without access point, wires of [destroy_enable_wires $block] scan enable nets removed, route started again"
+    } else {
+        error "detailed route stopped: $message"
+    }
 }
 set file [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]

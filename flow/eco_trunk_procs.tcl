@@ -140,6 +140,38 @@ proc trunk_new_buffer {master name net_name from_net at} {
     return [list $buffer $net]
 }
 
+# When every load of a trunk needs its chain, one buffer of the chain may still
+# go if the loads' hold slack at FF stays at the floor plus the extra without
+# it: its output's loads move to its input's net, and it and its output net
+# are removed. Returns {buffer removed, its ps at FF, the loads' hold slack
+# before}, or an empty list.
+proc trunk_bypass {inst chain floor extra} {
+    set out_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set hold [trunk_worst_hold $loads]
+    foreach buffer [lreverse $chain] {
+        set buffer_ps [expr {[trunk_min_arrival [trunk_sta_pin $buffer Y]] - [trunk_min_arrival [trunk_sta_pin $buffer A]]}]
+        if {$hold - $buffer_ps < $floor + $extra} continue
+        set in_net [[$buffer findITerm A] getNet]
+        set net [[$buffer findITerm Y] getNet]
+        set name [$buffer getName]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $buffer} continue
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        return [list $name $buffer_ps $hold]
+    }
+    return {}
+}
+
 # Splits one trunk. The loads whose hold slack at FF would fall under the
 # floor without the chain keep it, through a new buffer of the chain's cell;
 # the trunk's buffer moves to the port's net. The trunk's buffer, with its
@@ -167,8 +199,15 @@ proc trunk_split {inst port_net chain floor extra target index} {
             lappend move $iterm
         }
     }
-    if {![llength $keep] || ![llength $move]} {
+    if {![llength $keep]} {
         return {}
+    }
+    if {![llength $move]} {
+        set bypass [trunk_bypass $inst $chain $floor $extra]
+        if {![llength $bypass]} {
+            return {}
+        }
+        return [list [$inst getName] [llength $keep] 0 $chain_ps 0 [lindex $bypass 2] [lindex $bypass 0] [lindex $bypass 1]]
     }
     set chain_net [[$inst findITerm A] getNet]
     set master [$last getMaster]
