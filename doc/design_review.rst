@@ -898,3 +898,33 @@ run 36's build folder was lost, through two ECO rounds to a final database
        sign-off's clocks and electrical checks pass (spread 59.7 ps at SS,
        57.1 ps at FF), so the write buffer's slow leaf, the counter cache's
        port skew and the slew pins of run 18 are closed there
+
+Status after run 37's third and fourth ECO rounds
+-------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - #
+     - what was done
+     - what the runs show
+   * - R31
+     - Read again on sign-off's timing of run 37's final database, endpoint
+       by endpoint (the record of run 37's third and fourth ECO rounds).
+     - corrected: the failing capture registers lie within -14 and +19 ps of
+       the mean arrival at SS and within -10 and +16 ps at FF, and have 20 to
+       66 ps of hold at FF; the 51 ps before the reference are the two 5%
+       derates on the unshared clock, already in the north budgets (R22).
+       The window is open but for a few registers (``rd_data[279]``,
+       ``req_ready``), so the clock branch that R31 proposed is not needed
+       for the rest; not closed
+   * - R22, R25
+     - A third ECO round swaps threshold voltages on the failing paths,
+       timed on the extraction with no wire changed (commit b1a787a); a
+       fourth splits the hold chains after input ports (commits 23d21dd and
+       cecb8c5).
+     - third round: setup -19.3 ps on the flow's reading; sign-off SIGNOFF
+       OPEN, -26.2 ps at SS on 31 endpoints, hold +6.3 ps at FF, every other
+       check passing; the fourth round stopped in its detailed route
+       (DRT-1231) and its fix has not run; not closed

@@ -329,3 +329,13 @@ tree, global routing or a GDS.
      - 0 (router)
      -
      - :doc:`22_channel_run36`
+   * - 37, ECO rounds 3 and 4
+     - channel
+     - third ECO round (threshold-voltage swaps timed on the extraction, no wire changed, commit b1a787a), finishing stage and GDS; sign-off SIGNOFF OPEN with every check but the pending setup passing, recorded with --record; fourth round (trunk splits, commit 23d21dd) stopped in its detailed route on DRT-1231 (fix in commit cecb8c5, not run)
+     - -36.7 (second round's final); -19.3 (third round, flow); -26.2 by sign-off (31 endpoints); +1.0 (fourth round before its route, new nets without parasitics)
+     - -2.87 (before); -0.09 (third round, flow); -0.24 by sign-off
+     - +0.7 at FF (flow), +6.3 at FF and output hold +4.5 at FF by sign-off; shift +6.4 at FF by sign-off
+     - 0
+     - 0 (router, second round's wires)
+     -
+     - :doc:`23_channel_run37_eco`

@@ -92,6 +92,22 @@ endpoints, hold +4.5 ps at FF), with DRC, LVS, IR, power, clocks and
 electrical passing, and ends SIGNOFF FAIL only on that miss, two pending rows
 that had nothing left to hold (removed since) and its record of run 18's
 figures (`runs/22_channel_run36.rst`).
+
+A reading of that sign-off endpoint by endpoint (`runs/23_channel_run37_eco.rst`)
+shows the failing capture registers near the mean clock arrival at both
+corners (the 51 ps are the two 5% derates on the unshared clock, which the
+north budgets already count) and with 20 to 66 ps of hold to spare at FF, so
+finding R31's reading was wrong for them. Two causes remain: the ECO
+repair's threshold-voltage swaps were timed on placement estimates, and hold
+buffers after some input ports delay every load for one load's hold. A third
+ECO round swaps threshold voltages on the paths timed on the extraction, with
+no wire changed (commit b1a787a): setup -19.3 ps at SS on the flow's reading,
+and sign-off on it (commit 23d21dd records its figures) ends SIGNOFF OPEN,
+every check passing but setup at SS: -26.2 ps on 31 endpoints (28 behind
+`req_valid`, 3 behind `rd_data`), hold +6.3 ps and output hold +4.5 ps at FF,
+power 69.88 mW. A fourth round that splits those input chains stopped in its
+detailed route on a pin without access point; its fix (commit cecb8c5) has not
+run, and until it does `make gds` stops in that round.
 LVT hold buffers, a second repair pass and
 two changes to the clock tree's leaf parents were each tried on run 25's
 placement and dropped, with their figures in the record.
@@ -126,7 +142,7 @@ synthesis (246.8 ps with the change); the function is unchanged.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C), 5% OCV, 30 ps | slack >= 0 | channel -43.6 ps on 327 of 24,059 endpoints (4.81 ns in all; sign-off on run 37, commit af0ca8e, behind `req_` and `rd_` inputs, finding R31), -12.0 ps on run 18 to the budgets before R22; top -175.8 ps on 3,774 of 13,377 (controller inputs into the channels); flat timing -209.5 ps on run 22 with the port reference on the top's own registers as in sign-off (it read -110.1 ps with the reference 100 ps early); sign-off on the channel's views with their derated checks -211.8 ps | runs 18, 21, 22 |
+| core clock, setup at SS (0.63 V, 100 C), 5% OCV, 30 ps | slack >= 0 | channel -26.2 ps on 31 of 24,059 endpoints (0.24 ns in all; sign-off on run 37 after its third ECO round, figures recorded at commit 23d21dd, 28 behind `req_valid` and 3 behind `rd_data`), -43.6 ps on 327 after its second round (commit af0ca8e), -12.0 ps on run 18 to the budgets before R22; top -175.8 ps on 3,774 of 13,377 (controller inputs into the channels); flat timing -209.5 ps on run 22 with the port reference on the top's own registers as in sign-off (it read -110.1 ps with the reference 100 ps early); sign-off on the channel's views with their derated checks -211.8 ps | runs 18, 21, 22 |
 | hold at FF, 8 ps | slack >= 0 | channel +4.5 ps (sign-off on run 37), -26.2 ps on run 18; top -48.6 ps on 237 endpoints in func (output hold -23.7 ps), -73.4 ps in shift (-78.9 ps at SS) | runs 18, 22 |
 | throughput | 1 line per 25 cycles (`bench_line_cycles` <= 25) | 25 (channel bench, and the workload fails above 25.00) | runs 10, 18 |
 | counter-hit data pads | within 32 cycles (`bench_max_pad_latency_cycles`) | 29 | run 18 |
