@@ -343,7 +343,10 @@ puts "Placed [llength $held] stage flops in [llength $stages] stages"
 # Timing-driven placement and repair would resize and clone the phase-group
 # muxes like any other gate, and the tree builder then reaches each copy
 # from the far end of the die. The muxes and the gates that feed them are
-# held as synthesis left them.
+# held as synthesis left them. Tie cells that feed a clock gate's test
+# enable are left out, so that the tie repair below can split them: held,
+# the low tie kept all of its 20 loads, the channels' chan_id bits among
+# them, on one cell (5.4 ns of slew in run 22, and again in run 37's top).
 set clock_cells {}
 set registers [dict create]
 foreach register [all_registers] {
@@ -357,6 +360,7 @@ foreach net [get_nets -of_objects [all_registers -clock_pins]] {
         foreach input [get_pins -of_objects $cell -filter "direction == input"] {
             foreach source [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
                 set source_cell [get_cells -of_objects $source]
+                if {[string match TIE* [get_property $source_cell ref_name]]} continue
                 if {![dict exists $registers [get_full_name $source_cell]]} {
                     lappend clock_cells $source_cell
                 }
@@ -385,8 +389,8 @@ foreach cell $clock_cells {
 # Synthesis leaves one tie cell of each kind for the whole top, and the high
 # one reached reset stages and channel pins across the die with a 10 ns slew
 # (run 21), so each load gets a tie cell of its own beside it. The low tie
-# goes first, because run after the high one's repair it split nothing (run
-# 22).
+# had split nothing in run 22 because it was held with the clock cells
+# above.
 foreach {cell port} {TIELOx1 L TIEHIx1 H} {
     set name ${cell}_ASAP7_75t_[vt_suffix [lindex $vt_list 0]]
     set library [get_name [get_property [lindex [get_lib_cell $name] 0] library]]
