@@ -31,7 +31,7 @@ place: $(OUT)/place.odb
 cts: $(OUT)/cts.odb
 hold: $(OUT)/hold.odb
 route: $(OUT)/route.odb
-eco: $(OUT)/eco4/eco.odb
+eco: $(OUT)/eco3/eco.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 image: $(OUT)/place.png
@@ -129,28 +129,9 @@ $(ECO3)/eco_func.odb: $(ECO3)/route.spef flow/eco_vt.tcl flow/eco_vt_procs.tcl f
 $(ECO3)/eco.odb: $(ECO3)/eco_func.odb flow/eco_vt_shift.tcl
 	OUT_DIR=$(ECO3) $(OPENROAD) flow/eco_vt_shift.tcl > $(ECO3)/eco_shift.log 2>&1 || (tail -20 $(ECO3)/eco_shift.log; exit 1)
 
-# A fourth round splits the trunks where hold buffers after an input port
-# delay every load for the sake of a few (flow/eco_trunk.tcl), on the third
-# round's result and extraction, and routes the changed nets. Its result is
-# extracted, and a threshold-voltage round and the shift check follow, as in
-# the third round.
-ECO4 := $(OUT)/eco4
-$(ECO4)/source.spef: $(ECO3)/eco.odb
-	@mkdir -p $(ECO4)
-	cp $(ECO3)/eco.odb $(ECO4)/source.odb
-	cp $(ECO3)/route.spef $@
-$(ECO4)/route.odb: $(ECO4)/source.spef flow/eco_trunk.tcl flow/eco_trunk_procs.tcl flow/$(LEVEL).eco4.cfg.tcl
-	OUT_DIR=$(ECO4) $(OPENROAD) flow/eco_trunk.tcl > $(ECO4)/eco_trunk.log 2>&1 || (tail -20 $(ECO4)/eco_trunk.log; exit 1)
-$(ECO4)/route.spef: $(ECO4)/route.odb
-	OUT_DIR=$(ECO4) $(OPENROAD) flow/extract.tcl > $(ECO4)/extract.log 2>&1 || (tail -20 $(ECO4)/extract.log; exit 1)
-$(ECO4)/eco_func.odb: $(ECO4)/route.spef flow/eco_vt.tcl flow/eco_vt_procs.tcl flow/$(LEVEL).eco3.cfg.tcl
-	OUT_DIR=$(ECO4) $(OPENROAD) flow/eco_vt.tcl > $(ECO4)/eco_vt.log 2>&1 || (tail -20 $(ECO4)/eco_vt.log; exit 1)
-$(ECO4)/eco.odb: $(ECO4)/eco_func.odb flow/eco_vt_shift.tcl
-	OUT_DIR=$(ECO4) $(OPENROAD) flow/eco_vt_shift.tcl > $(ECO4)/eco_shift.log 2>&1 || (tail -20 $(ECO4)/eco_shift.log; exit 1)
-
 # The final database comes with its netlist, DEF and parasitics
-$(OUT)/final.inputs: $(ECO4)/eco.odb FORCE
-	$(call inputs,$(ECO4)/eco.odb flow/finish.tcl sdc/$(LEVEL).func.sdc $(ROUTE_KIT))
+$(OUT)/final.inputs: $(ECO3)/eco.odb FORCE
+	$(call inputs,$(ECO3)/eco.odb flow/finish.tcl sdc/$(LEVEL).func.sdc $(ROUTE_KIT))
 $(OUT)/final.odb: $(OUT)/final.inputs
 	$(OPENROAD) flow/finish.tcl > $(OUT)/finish.log 2>&1 || (tail -20 $(OUT)/finish.log; exit 1)
 

@@ -5,10 +5,10 @@ source flow/corners.tcl
 source flow/$::env(LEVEL).route.cfg.tcl
 set out_dir $::env(OUT_DIR)
 
-# A level with an ECO stage (eco_stage 1) finishes the database of its fourth
+# A level with an ECO stage (eco_stage 1) finishes the database of its third
 # round (Makefile)
 if {[info exists eco_stage] && $eco_stage} {
-    read_db $out_dir/eco4/eco.odb
+    read_db $out_dir/eco3/eco.odb
 } else {
     read_db $out_dir/route.odb
 }
