@@ -926,5 +926,7 @@ Status after run 37's third and fourth ECO rounds
        cecb8c5).
      - third round: setup -19.3 ps on the flow's reading; sign-off SIGNOFF
        OPEN, -26.2 ps at SS on 31 endpoints, hold +6.3 ps at FF, every other
-       check passing; the fourth round stopped in its detailed route
-       (DRT-1231) and its fix has not run; not closed
+       check passing; the fourth round's route, run twice, stopped on
+       DRT-1231 and then ended with 334 violations in the north-west
+       corner, so it is out of the flow (commit db2d5fe). Three different
+       repairs have missed; not closed, the miss stays pending with -26.2 ps

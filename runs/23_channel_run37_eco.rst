@@ -139,15 +139,72 @@ buffer where every load needs the chain but its hold at FF allows it (for
 the three ``rd_data`` registers above). Neither change has run: the fourth
 round is to be run again, then finished and signed off.
 
+Fourth round, second run (commit cecb8c5)
+-----------------------------------------
+
+``make gds`` ran the fourth round again from the third round's database. The
+stage split the same three trunks and removed one chain buffer from each of
+three ``rd_data`` chains whose loads all need the chain but had hold to
+spare (``eco4/eco_trunk.log``):
+
+.. code-block:: text
+
+   ECO trunk: rd_data[53] through 4 hold buffers into input15762: every load needs the chain (hold at FF 38.2 ps), so hold23478 (11.6 ps at FF) is removed
+   ECO trunk: rd_data[126] through 4 hold buffers into input15523: every load needs the chain (hold at FF 33.3 ps), so hold23614 (11.6 ps at FF) is removed
+   ECO trunk: rd_data[137] through 6 hold buffers into input15535: every load needs the chain (hold at FF 32.6 ps), so hold22802 (8.5 ps at FF) is removed
+   ECO vt round 3: setup at SS 5.4 ps (0 endpoints under 0, 0.0 ps in all), hold at FF 0.7 ps (0 endpoints under 0, 0.0 ps in all)
+   ECO trunk: 19 nets without a wire go to the detailed route
+
+The route stopped as before, at 80% of its first iteration with 334
+violations, on ``round_keys[844]``'s scan enable pin (DRT-1231). The retry
+removed the wires of all 228 scan enable nets and routed again:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6367.
+   [INFO DRT-0267] cpu time = 02:59:10, elapsed time = 00:23:52, memory = 35688.64 (MB), peak = 37965.28 (MB)
+   ...  1381, 833, 479, 438, 441, 425, 415, 405, 404, then 334 from the 13th iteration to the 64th
+   [INFO DRT-0267] cpu time = 07:24:44, elapsed time = 01:23:55, memory = 35161.34 (MB), peak = 38442.80 (MB)
+   ECO trunk: detailed route ended after 1 stops, 334 routing violations
+
+Of the 334 violations, 96 are shorts, 111 end-of-line keep-outs and 75
+metal spacings. Most lie in the north-west corner (x 0 to 40 um, y 100 to
+115 um), on the new trunk nets of ``req_valid``, ``req_addr[22]`` and
+``req_addr[24]`` (``net15862`` in 71, ``net20530`` in 64, ``net15836`` in
+41, ``net20560`` in 38), with shorts against the ``rd_data`` pins and the
+supply straps on M6 along the north edge; 23 more sit around x = 150 um,
+y = 50 um on M1 and M2. The corner holds the request ports, their input
+buffers and hold chains under the north pin strip, and the split moves each
+trunk buffer to the port's net, so 44, 6 and 5 loads across the die are
+reached from there anew. The 334 did not fall in 52 iterations.
+
+So the split, as built, does not route in this corner. A split that keeps
+the trunk where it is and gives the one load that needs the chain a branch
+of its own would change less there, but it needs the same route of the whole
+die (about 25 minutes an iteration at 38 GB) and was not tried. The fourth
+round is taken out of the flow (commit db2d5fe) and kept as
+``runs/trials/eco_trunk_split.patch``; ``make gds`` ends again on the third
+round's database, and the finishing stage rebuilt it byte for byte (the same
+``final.odb``; the SPEF differs in its date line).
+
+No swap alone closes ``req_valid``: ``req_ready``'s hold path at FF runs
+through the two chain buffers, then ``hold24024`` and ``_6420_`` (both RVT
+already, so no slower flavour) and then ``_6698_`` and ``hold24026``, which
+its failing setup path at SS shares. Its capture clock, derated, arrives 39.7 ps before
+the reference at SS and 44.6 ps after it at FF, so this register has the
+narrow window that finding R31 describes, and a faster chain takes hold that
+it does not have.
+
 State at the end of this record
 -------------------------------
 
 - ``build/ch37/final.*`` is the third round's result, signed off as above:
   SIGNOFF OPEN, setup -26.2 ps at SS on 31 endpoints, every other check
-  passing. It is what the pending list describes.
-- The Makefile now finishes the fourth round's database, so ``make gds``
-  from the committed files stops in that round's route until it runs
-  through.
-- The project's own checks (``make final-checks``) have not been run on the
-  third round's database; its cells and wires are those of the second
-  round, whose floorplan check read a utilization of 0.572 against 0.57.
+  passing. It is what the pending list describes, and ``make gds`` rebuilds
+  it.
+- Three different repairs have now been run on the routed database against
+  the open setup at SS: timing repair on the extraction with a route of the
+  changed nets (two rounds, -51.6 and -36.7 ps), threshold-voltage swaps timed
+  on the extraction (-19.3 ps on the flow's reading, -26.2 ps by sign-off),
+  and the split of the input trunks (no clean route). The miss stays in the
+  pending list with its best figure, and the channel is not signed off.

@@ -331,8 +331,8 @@ tree, global routing or a GDS.
      - :doc:`22_channel_run36`
    * - 37, ECO rounds 3 and 4
      - channel
-     - third ECO round (threshold-voltage swaps timed on the extraction, no wire changed, commit b1a787a), finishing stage and GDS; sign-off SIGNOFF OPEN with every check but the pending setup passing, recorded with --record; fourth round (trunk splits, commit 23d21dd) stopped in its detailed route on DRT-1231 (fix in commit cecb8c5, not run)
-     - -36.7 (second round's final); -19.3 (third round, flow); -26.2 by sign-off (31 endpoints); +1.0 (fourth round before its route, new nets without parasitics)
+     - third ECO round (threshold-voltage swaps timed on the extraction, no wire changed, commit b1a787a), finishing stage and GDS; sign-off SIGNOFF OPEN with every check but the pending setup passing, recorded with --record; fourth round (trunk splits, commits 23d21dd and cecb8c5) ran twice: the first route stopped on DRT-1231, the second ended after 64 iterations with 334 violations in the north-west corner, so the round is out of the flow (commit db2d5fe)
+     - -36.7 (second round's final); -19.3 (third round, flow); -26.2 by sign-off (31 endpoints); +5.4 (fourth round before its route, new nets without parasitics; not routed)
      - -2.87 (before); -0.09 (third round, flow); -0.24 by sign-off
      - +0.7 at FF (flow), +6.3 at FF and output hold +4.5 at FF by sign-off; shift +6.4 at FF by sign-off
      - 0
