@@ -276,6 +276,20 @@ spread-ir:
 	IR_IMAGE=doc/images/ir_func_top.png $(IR_OPENROAD) scripts/spread_ir.tcl > build/ir/mee_top_func.log 2>&1; \
 	status=$$?; sed -n '/^static IR drop/,$$p' build/ir/mee_top_func.log; exit $$status
 
+# The channel's functional-peak IR map, drawn by scripts/ir_map.py from the
+# grid solution of sign-off's ir check on the channel's final layout (each
+# SRAM counted once, at the workload's simulated peak)
+CHANNEL_SIGNOFF ?= build/signoff/mee_channel
+CHANNEL_IR_IMAGE ?= doc/images/ir_func_channel.png
+CHANNEL_IR_TITLE ?= CHANNEL, FUNCTIONAL PEAK, SIGN-OFF IR CHECK
+.PHONY: channel-ir-map
+channel-ir-map:
+	@mkdir -p build/ir/mee_channel
+	ODB=$(CHANNEL_OUT)/final.odb MACROS=build/ir/mee_channel/macros.txt DIE=build/ir/mee_channel/die.txt \
+		$(IR_OPENROAD) scripts/macro_boxes.tcl > build/ir/mee_channel_macros.log 2>&1 || (tail -5 build/ir/mee_channel_macros.log; exit 1)
+	$(PYTHON_EXE) scripts/ir_map.py $(CHANNEL_SIGNOFF)/ir/VDD.voltage.csv $(CHANNEL_SIGNOFF)/ir/VSS.voltage.csv $(CHANNEL_IR_IMAGE) \
+		--die $$(cat build/ir/mee_channel/die.txt) --macros build/ir/mee_channel/macros.txt --title "$(CHANNEL_IR_TITLE)"
+
 # Flat timing of the top and its eight channels in every mode at SS and FF,
 # from sign-off's final netlists and parasitics. A session holds about 7 GB.
 .PHONY: flat-timing
