@@ -267,13 +267,16 @@ shift-ir:
 # its via landings by the channel's power map from its sign-off run. It stands
 # in for sign-off's ir check at the top, whose solver feeds a hardened block's
 # whole current in at one node (see signoff/pending).
+TOP_SIGNOFF ?= build/signoff/mee_top
+TOP_IR_IMAGE ?= doc/images/ir_func_top.png
 .PHONY: spread-ir
 spread-ir:
 	@mkdir -p build/ir/mee_channel
-	MAP_OUT=build/ir/mee_channel/power_map.txt MAP_POWER=build/signoff/mee_channel/power/instances.tsv \
-		MAP_REPORT=build/signoff/mee_channel/report.json \
+	MAP_DB=$(CHANNEL_OUT)/final.odb MAP_OUT=build/ir/mee_channel/power_map.txt MAP_POWER=$(CHANNEL_SIGNOFF)/power/instances.tsv \
+		MAP_REPORT=$(CHANNEL_SIGNOFF)/report.json \
 		$(IR_OPENROAD) scripts/channel_power_map.tcl > build/ir/mee_channel_power_map.log 2>&1 || (tail -5 build/ir/mee_channel_power_map.log; exit 1)
-	IR_IMAGE=doc/images/ir_func_top.png $(IR_OPENROAD) scripts/spread_ir.tcl > build/ir/mee_top_func.log 2>&1; \
+	IR_IMAGE=$(TOP_IR_IMAGE) IR_DB=$(TOP_OUT)/final.odb IR_TOP_POWER=$(TOP_SIGNOFF)/power/instances.tsv \
+		$(IR_OPENROAD) scripts/spread_ir.tcl > build/ir/mee_top_func.log 2>&1; \
 	status=$$?; sed -n '/^static IR drop/,$$p' build/ir/mee_top_func.log; exit $$status
 
 # The channel's functional-peak IR map, drawn by scripts/ir_map.py from the

@@ -120,9 +120,9 @@ idle in shift.
 =============================================  ================  ===============
 figure                                         measured          run
 =============================================  ================  ===============
-channel power, SRAMs counted once              69.3 mW           18
-drop inside a channel                          0.69% VDD,        18
-                                               0.54% VSS
+channel power, SRAMs counted once              69.88 mW          37
+drop inside a channel (sign-off's check)       0.687% VDD,       37
+                                               0.695% VSS
 drop at the top, each channel spread by its    1.85% VDD,        22 with 18
 power map (``make spread-ir``)                 1.48% VSS
 drop at the top by sign-off, channels loaded   1.80% VDD,        22 with 18
@@ -160,7 +160,7 @@ mean arrival from the port (ps)    SS        FF        run
 =================================  ========  ========  ===================
 top ``clk``                        1,034.2   693.2     22
 top ``ring_clk``                   1,053.9   708.3     22
-channel ``clk``                    361.6     213.5     18
+channel ``clk``                    363.2     212.5     37
 =================================  ========  ========  ===================
 
 The port is driven by a BUFx2 in these figures, as in the constraints. The
