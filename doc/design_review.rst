@@ -930,3 +930,48 @@ Status after run 37's third and fourth ECO rounds
        DRT-1231 and then ended with 334 violations in the north-west
        corner, so it is out of the flow (commit db2d5fe). Three different
        repairs have missed; not closed, the miss stays pending with -26.2 ps
+
+Status after run 37's top
+-------------------------
+
+Run 37's top was built by ``make`` on run 37's final channel views (the
+record of the top's run 37). Its detailed route had not ended at the time
+of this entry, so the figures are the flow's own, at the clock stage and at
+global route, and no top has been signed off since run 22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - #
+     - what was done
+     - what the runs show
+   * - R24
+     - The phase-side chains ahead of each stretch's mux copies, built by
+       the clock stage.
+     - shift hold at FF from -79.6 to +15.0 ps with 113 buffers (run 22:
+       -65.0 ps after 10,348); +37.9 ps at SS; not signed off
+   * - R30
+     - The clock stage's wire estimate for clock nets (0.09 fF/um).
+     - targets 845.2 ps for ``clk`` at SS (run 22: 1,059 ps); clock stage
+       setup -14.2 ps and hold +5.0 ps at FF (run 22: -83.5 and -24.7 ps).
+       At global route the clock arrivals read about 250 ps later than at
+       the clock stage, and a channel's registers run about 100 ps after the
+       ports' reference at FF; the routed extraction decides, not yet read
+   * - R22, R25
+     - The channel's north budgets carry the derate term (run 37's channel).
+     - at global route one controller input misses setup (-28.9 ps into
+       channel 7's ``req_valid``); the worst misses are the top's own event
+       paths (-93.5 ps), where the event stages' and the event log's clocks
+       lie 178 ps apart; not closed
+   * - ties
+     - The low tie cell is no longer held with the clock gates whose test
+       enable it drives (commit 277280e).
+     - 16 low ties inserted at placement, none before; the chan_id slew of
+       run 22 is gone from the placed database, not yet signed off
+   * - R14, R19, R21, R25 to R29
+     - Unchanged since the entries above.
+     - R14 tried and not taken; R19 and R27 stand with ``make spread-ir`` on
+       run 22 (1.85% and 1.48% against 1.4%); R21 and R28 closed on run 37's
+       channel (69.88 mW, 0.695% against 1.0%); R26 kept; R29 in the clock
+       report

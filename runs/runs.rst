@@ -339,3 +339,13 @@ tree, global routing or a GDS.
      - 0 (router, second round's wires)
      -
      - :doc:`23_channel_run37_eco`
+   * - 37, top
+     - top
+     - placement with the low tie split (commit 277280e), clock stage, shift hold and global route on run 37's final channel views, by make; detailed route running at the end of its record
+     - +24.1 (placement); -14.2 (clock stage); -93.5 (global route, the top's event paths)
+     - -0.11 (clock stage); -7.33 (global route)
+     - +5.0 at FF (clock stage, 1,694 buffers); shift +15.0 at FF (113 buffers); -0.3 at FF (global route after repair)
+     - 0
+     -
+     -
+     - :doc:`24_top_run37`
