@@ -7,7 +7,8 @@ north edge, with the shared logic in a strip along its south edge. It is
 placed with its long north edge facing the eight memory controllers, and it
 connects to them, to the host's register ring and to the tester. Its
 behaviour at the ports is given in the interface specification. Figures
-come from the channel's run 18 and the top's run 22, as named with each.
+come from the channel's runs 18 and 37 and the top's runs 22 and 37, as named
+with each.
 
 Hand-off views
 --------------
@@ -342,21 +343,19 @@ What is open
 The design is not signed off, and the sign-off's open items are listed
 with their figures in the project's pending list. In short:
 
-- The channel (run 18) misses setup by 12.0 ps on 3 endpoints and hold by
-  26.2 ps on one, and has 21 clock pins over the slew limit and 13 data pins
-  over 320 ps. Its layout was closed against the north budgets from
-  before the derate term, and its views miss the budgets above by the
-  figures in the table of checks.
-- The channel's rebuild to the present budgets (run 35, with the counter
-  cache's fill enable restructured) read -114.3 ps of setup at SS and
-  -50.6 ps of hold at FF at global route after repair, on the write-data
-  inputs into the counter cache; the read-data inputs, which go straight to
-  a register, have a window of about 10 ps between their setup and hold
-  budgets. Its routed views are not yet written, so the views above are
-  still run 18's.
-- The top (run 22) misses setup by 175.8 ps on the controller inputs into
-  the channels and hold by 48.6 ps in func and 78.9 ps in shift, has 13 pins
-  over the slew limit, and drops 1.85% on VDD against its 1.4% share.
+- The channel (run 37) passes every sign-off check but setup at SS, which
+  it misses by 26.2 ps on 31 endpoints behind ``req_valid`` and three
+  ``rd_data`` bits, after three different repairs on its routed database.
+  Its hold is +4.5 ps at FF, its power 69.88 mW and its drop 0.695%. The
+  views in the table of checks above are still run 18's; ``make handoff``
+  has not been run on run 37.
+- The last signed-off top (run 22) misses setup by 175.8 ps on the
+  controller inputs into the channels and hold by 48.6 ps in func and
+  78.9 ps in shift, has 13 pins over the slew limit, and drops 1.85% on VDD
+  against its 1.4% share. Run 37's top, on run 37's channel views, closed
+  its clock and shift hold stages (setup -14.2 ps, hold +5.0 ps, shift hold
+  +15.0 ps) but read -93.5 ps of setup at global route on its own event
+  paths; it has no sign-off yet.
 - Flat timing of the top with its channels (run 22) reads -209.5 ps of setup
   at SS in func.
 - The top's Liberty has no shift arcs, and the ring ports have no hold check
