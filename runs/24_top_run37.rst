@@ -95,3 +95,26 @@ estimate puts more delay on the clock trunks than the clock stage's. At FF
 the controller ports' reference (the top's registers) reads 678.8 ps and a
 channel's clock pin 568.2 ps, so a channel's registers (212.5 ps inside it)
 run about 100 ps after the reference. The routing stage repairs no setup.
+
+Detailed route
+--------------
+
+The detailed route (10 threads) started at 18:21 and ended its first
+iteration at 19:45 with 13,587 violations (run 22: 10,408 after the first
+pass and none at the end, 52 min in all). Its second iteration had reached
+30% with 10,011 violations at 20:17, after which this record was closed.
+The route was left running; ``make top-gds`` goes on to the finishing stage
+and the GDS if it ends. Nothing after global route has been read, and the
+top has no sign-off on run 37's channel.
+
+Next
+----
+
+- Read the routed top's extraction (finishing stage) for setup at SS and
+  hold at FF, and run sign-off on it, leaving out ``drc`` until the rest
+  passes.
+- The top's own event paths: the event stages and the event log's capture
+  registers are 178 ps apart in clock at global route; balance them at the
+  clock stage (their taps), or give the routing stage a setup repair.
+- The channels' clock pins against the ports' reference at FF (about
+  100 ps) on the routed extraction (finding R30).
