@@ -18,6 +18,8 @@ set clock_ports_tree {clk ring_clk}
 set tree_buffer BUFx12f_ASAP7_75t_L
 set tree_stage_um 100.0
 set test_clock_buffer BUFx4_ASAP7_75t_L
+# One buffer for each select net at each stretch's leaf
+set select_buffer BUFx4_ASAP7_75t_L
 # The centre's logic hangs on a branch of its own at each tree's root
 set centre_modules {u_key_unit/* u_key_unit.* u_ring_head/* u_ring_head.* u_event_log* g_counters* u_test_entry* u_shift_phase_gen* u_core_reset_sync* u_ring_reset_sync* u_ring_head_reset_sync* u_ring_reset_core_sync* reg_* channel_ring_rst_n* ring_link_*}
 # Each phase group's flops are cut into taps of at most 175 um along the die,

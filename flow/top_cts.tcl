@@ -483,6 +483,7 @@ proc copy_cone {cone output feed stretch suffix} {
 set tap_nets {}
 set taps {}
 set copies 0
+set copy_cells {}
 dict for {name mux} $muxes {
     lassign $mux port output cone
     set by_tap {}
@@ -502,6 +503,7 @@ dict for {name mux} $muxes {
             $cell setLocation [expr {int($leaf_x)}] [expr {int($leaf_y)}]
             $cell setPlacementStatus PLACED
         }
+        dict set copy_cells $label [list $stretch $cells]
         set tap_input [new_clock_net ${label}_input]
         set tap_net [new_clock_net ${label}_net]
         new_buffer $cts_root_buffer $label $x $y $tap_input $tap_net
@@ -539,6 +541,51 @@ foreach inst [lsort -unique $mux_cells] {
         odb::dbNet_destroy $net
     }
 }
+
+# Static selects
+# The copies' other inputs are the muxes' selects, constant in each mode, each
+# on one net from the centre to every stretch: 10 to 15 ns of slew at the
+# copies before repair, 270 to 340 ps after it. The timer carries the worst
+# slew at a cell's output on to every path through it, so each clock path
+# through a copy took that slew into its chain. In a trial on the channel's
+# clock-stage views, an AO21 copy took 77.5 ps on the late path and 28.5 ps
+# on the early one, and an event stage's path into the event log read
+# -51.7 ps with the tree built. Each stretch's copies stand at its leaf, so
+# one buffer there drives them on a short wire: the same copy then took
+# 39.1 ps and the same path -15.2 ps.
+set select_nets {}
+foreach stretch_copies [dict values $copy_cells] {
+    lassign $stretch_copies stretch cells
+    foreach cell $cells {
+        foreach pin [$cell getITerms] {
+            if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+            set net [$pin getNet]
+            if {[$net getSigType] eq "CLOCK"} continue
+            dict lappend select_nets [$net getName] [list $stretch $pin]
+        }
+    }
+}
+set select_buffers 0
+dict for {name pins} $select_nets {
+    set net [$block findNet $name]
+    set by_stretch {}
+    foreach entry $pins {
+        lassign $entry stretch pin
+        dict lappend by_stretch $stretch $pin
+    }
+    dict for {stretch stretch_pins} $by_stretch {
+        set label [string map {\\ {} [ _ ] _ . _} $name]_select_$stretch
+        set output [odb::dbNet_create $block ${label}_net]
+        lassign [centroid $stretch_pins] x y
+        new_buffer $select_buffer $label $x $y $net $output
+        foreach pin $stretch_pins {
+            $pin disconnect
+            $pin connect $output
+        }
+        incr select_buffers
+    }
+}
+puts "Select nets: [dict size $select_nets], buffers: $select_buffers"
 
 # Raw flops
 # The flops on a raw clock in each stretch share a tap of their own, fed from
