@@ -99,7 +99,7 @@ $(TOP_OUT)/hold.odb: $(TOP_OUT)/hold.inputs
 	$(TOP_ENV) CORNER=SS $(TOP_OPENROAD) flow/top_hold.tcl > $(TOP_OUT)/hold.log 2>&1 || (tail -20 $(TOP_OUT)/hold.log; exit 1)
 
 $(TOP_OUT)/route.inputs: $(TOP_OUT)/hold.odb FORCE
-	$(call inputs,$(TOP_OUT)/hold.odb flow/top_route.tcl sdc/mee_top.func.sdc $(TOP_ROUTE_KIT))
+	$(call inputs,$(TOP_OUT)/hold.odb flow/top_route.tcl flow/top_route_parasitics.tcl scripts/merge_spef.py sdc/mee_top.func.sdc $(TOP_ROUTE_KIT))
 $(TOP_OUT)/route.odb: $(TOP_OUT)/route.inputs
 	$(TOP_ENV) $(TOP_ROUTE_OPENROAD) flow/top_route.tcl > $(TOP_OUT)/route.log 2>&1 || (tail -20 $(TOP_OUT)/route.log; exit 1)
 
