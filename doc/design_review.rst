@@ -975,3 +975,63 @@ global route, and no top has been signed off since run 22.
        run 22 (1.85% and 1.48% against 1.4%); R21 and R28 closed on run 37's
        channel (69.88 mW, 0.695% against 1.0%); R26 kept; R29 in the clock
        report
+
+Status after run 38
+-------------------
+
+Run 37's channel was rebuilt from synthesis by ``make`` (run 38's channel),
+repeating its figures through the first ECO round's functional session, and
+a top was built by ``make`` on that channel's routing-stage views (the record
+of run 38). Two new findings come from the top's clock paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - #
+     - what was done
+     - what the runs show
+   * - R32
+     - New. The clock muxes' copies at each stretch hang on four select nets
+       that each run the whole die from one small driver (10 to 15 ns of
+       slew before repair, 270 to 340 ps after). The timer carries the worst
+       input slew through a copy into the clock path, so the late and early
+       arrivals of taps in different stretches drifted apart while their
+       mean arrivals agreed. Fix: one buffer for each select net at each
+       stretch's leaf (commit 28615ae, 36 buffers).
+     - trial on run 37's top placement with clock-stage channel views: clock
+       stage setup before repair -129.2 to -93.5 ps at SS, hold -80.8 to
+       -65.5 ps at FF, an event path -51.7 to -15.2 ps (the record of the
+       select slew); run 38's top: clock stage after repair setup -41.0 ps
+       at SS on ``rd_data`` pins, hold +36.7 ps at SS and +14.8 ps at FF with
+       1,165 buffers (run 37: -14.2 ps and +5.0 ps with 1,694)
+   * - R33
+     - New. The routing stage's global-route estimate takes each layer's own
+       capacitance whatever a net's spacing rule, so the trees and chains at
+       three times the minimum spacing read 1.8 to 2.0 times the capacitance
+       that the clock stage sized them for, and their arrivals about 250 ps
+       later, by a different amount on each branch. Fix: the spaced clock
+       nets are timed at the clock stage's 0.09 fF/um on the global route's
+       own wires (commit 4517e58).
+     - trial, before the routing stage's repair: setup at SS -139.2 to
+       -123.3 ps, hold at FF -42.6 to -26.0 ps; run 38's top at global
+       route: setup -134.8 ps at SS, hold +8.6 ps at FF after 120 buffers
+       (run 37: -93.5 ps and -0.3 ps with the old estimate); the routed
+       extraction decides, see the record of run 38
+   * - R34
+     - New. The event log's capture of event stage 6 at the die's centre is
+       the worst top path at global route: about 840 ps of logic and wire
+       from the stage (two hold buffers, 105 ps, sit on it) and a capture
+       clock 122 ps ahead of the launch, of which about 90 ps are the two 5%
+       derates on 900 ps of clock that the stretch and the centre do not
+       share. Proposed: a register stage for the event bus near the centre
+       (one cycle more for every channel alike), or the centre's taps off the
+       stretches' trunk; neither is built.
+     - run 38's top at global route: -134.8 ps into
+       ``capture_code[6][1]``; not closed
+   * - R22, R25
+     - Unchanged; the top's views were the channel's before its ECO rounds.
+     - run 38's top at global route: the controller's ``rd_data`` pins into
+       the channels at -69.1 ps at SS, on views that lack the ECO rounds'
+       repairs of the channel's north paths (run 37's top on the final views:
+       -28.9 ps); not closed

@@ -349,3 +349,23 @@ tree, global routing or a GDS.
      -
      -
      - :doc:`24_top_run37`
+   * - 38
+     - channel
+     - run 37's channel rebuilt from synthesis by ``make gds`` at commit 28615ae after the build folder was lost, through the first ECO round's functional session; figures repeat run 37's to the tenth of a picosecond; detailed route 1 h 38 min at eight threads on a faster machine
+     - -65.2 (global route, before repair); -44.9 (after repair); -79.4 (routed, ECO stage's extraction)
+     - -6.3 (routed)
+     - -5.0 at FF (routed)
+     - 0
+     - 0 (router)
+     -
+     - :doc:`26_top_run38`
+   * - 38, top
+     - top
+     - the top by ``make`` on run 38's routing-stage channel views (``ABSTRACT_SOURCE=route``), with the select buffers (commit 28615ae) and the routing stage's estimate of the spaced clock wires (commit 4517e58)
+     - +1.3 (placement); -41.0 (clock stage, ``rd_data`` pins); -134.8 (global route, merged estimate, event log)
+     - -5.90 (clock stage); -55.73 (global route)
+     - +14.8 at FF (clock stage, 1,165 buffers); shift +14.9 at FF (180 buffers); +8.6 at FF (global route, 120 buffers)
+     - 0
+     -
+     -
+     - :doc:`26_top_run38`

@@ -54,6 +54,19 @@ its figure.
   own event stages and event log, whose clocks lie 178 ps apart, and the
   routing stage repairs no setup; its detailed route had not ended when
   this was written, and it has no sign-off.
+- Run 38 (`runs/26_top_run38.rst`): the build folder was lost again, and
+  `make gds LEVEL=mee_channel` rebuilt run 37's channel from synthesis at
+  commit 28615ae, repeating its figures to the tenth of a picosecond through
+  the first ECO round's functional session (routed setup -79.4 ps at SS on
+  the ECO stage's extraction); its remaining ECO rounds had not run when this
+  was written. A top was built by `make` on that channel's routing-stage
+  views (`ABSTRACT_SOURCE=route`), with the select buffers of commit 28615ae
+  (finding R32) and the routing stage's estimate of the spaced clock wires
+  of commit 4517e58 (finding R33): clock stage -41.0 ps of setup at SS on the
+  controller's `rd_data` pins and +14.8 ps of hold at FF, shift hold +14.9 ps
+  at FF, global route -134.8 ps of setup at SS on the event log's capture of
+  event stage 6 (finding R34) and +8.6 ps of hold at FF. This top is not a
+  sign-off candidate: its channel views lack the ECO rounds' repairs.
 - Closed since the first pass: the channel's clock tree (spread 59.7 ps at
   SS, the write buffer's slow leaf, the counter cache's port skew and
   `shift_clk0`'s spread), its slew pins, its power with each SRAM counted
@@ -102,10 +115,10 @@ models. The ASAP7 platform files are read where `$FLOW_HOME` puts them.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed`; 14 passed, 0 failed in 1,814 s (30 minutes) from a clean clone of commit 9a42de2 with an empty HOME, at low priority beside the top's detailed route (1,491 s at commit 9425b11 with the machine to itself). The top's synthesis and early sign-off, started first, make the longest chain |
+| `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed`; 14 passed, 0 failed in 1,259 s (21 minutes) from a clean clone of commit 4517e58 with an empty HOME, at low priority beside run 38's top detailed route (1,491 s at commit 9425b11 with the machine to itself). The top's synthesis and early sign-off, started first, make the longest chain |
 | `make ci` | model tests, four-state reset check, signoff's design, bench and coverage checks of both levels, the mutants of both levels, the channel through placement with its early sign-off, floorplan and scan-rule checks, and the top's synthesis with its early sign-off |
 | `make place LEVEL=mee_channel` | the channel through synthesis, floorplan, scan swap, grid and placement with stitching |
-| `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, three ECO rounds on the routed database (two of timing repair with a route of the changed nets, one of threshold-voltage swaps with no wire changed), fill and GDS (run 37: about 1 h 45 min to the routing stage's detailed route, 3 h 0 min for that route, 1 h 50 min and 2 h 45 min for the two ECO routes) |
+| `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, three ECO rounds on the routed database (two of timing repair with a route of the changed nets, one of threshold-voltage swaps with no wire changed), fill and GDS (run 37: about 1 h 45 min to the routing stage's detailed route, 3 h 0 min for that route, 1 h 50 min and 2 h 45 min for the two ECO routes; the same build as run 38 on a faster machine: 1 h 0 min to the detailed route, 1 h 38 min for it) |
 | `make abstract top-synth ... top-final top-gds` | the top on the channel's views (LEF and Liberty of each corner from the final database, each in a session of its own) |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, netlist, DEF, SPEF, LEF, Liberty at SS, TT and FF, the SDC of each mode, the pin order and each clock's mean arrival), read back by a fresh session |
 | `make signoff` | everything from a clean checkout to GDS, `signoff run` of both levels, and the project's own checks below (many hours, outside CI) |
