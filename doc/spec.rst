@@ -380,7 +380,12 @@ it, and the idle answers come back through the same stages. The key unit
 trusts the combined answer only 6 cycles after it raises ``rk_hold``, so an
 answer left over from before the load, or from the previous load, is never
 taken. Each channel's events pass one stage, placed about 60% of the way to
-the centre, so they reach the counters and the log one cycle later. Each
+the centre, so they reach the counters one cycle later. The wire from a far
+stage and the log's capture logic took about 840 ps at SS together, which
+with the derates on the clock that a stretch and the centre do not share
+left -134.8 ps of setup at run 38's global route (finding R34), so the
+events pass a second stage at the centre, ahead of the log alone, and reach
+the log two cycles later, every channel's alike. Each
 channel's ``rst_n`` passes two reset stages, so a channel leaves core reset two
 cycles of ``clk`` after the top, and every hop is a short recovery path.
 

@@ -313,13 +313,35 @@ module mee_top (
         );
     end
 
+    // A second register stage at the die's centre, ahead of the log only: the
+    // stages above stand beside their channels, up to 1.4 mm from the log,
+    // and the log's capture logic does not fit in the same cycle as that
+    // wire (finding R34). Every channel's events reach the log one cycle
+    // later alike; the counters keep the first stage.
+    logic [CHANNELS-1:0] log_valid;
+    logic [31:0]         log_code;
+    logic [271:0]        log_addr;
+
+    for (genvar channel = 0; channel < CHANNELS; channel++) begin : u_event_log_stage
+        mee_event_stage u_stage (
+            .clk           (clk_group[3]),
+            .reset         (core_reset),
+            .evt_valid_in  (staged_valid[channel]),
+            .evt_code_in   (staged_code[4 * channel +: 4]),
+            .evt_addr_in   (staged_addr[34 * channel +: 34]),
+            .evt_valid_out (log_valid[channel]),
+            .evt_code_out  (log_code[4 * channel +: 4]),
+            .evt_addr_out  (log_addr[34 * channel +: 34])
+        );
+    end
+
     mee_event_log u_event_log (
         .clk_capture        (clk_group[3]),
         .clk                (clk_group[2]),
         .reset              (core_reset),
-        .evt_valid          (staged_valid),
-        .evt_code           (staged_code),
-        .evt_addr           (staged_addr),
+        .evt_valid          (log_valid),
+        .evt_code           (log_code),
+        .evt_addr           (log_addr),
         .reg_write          (reg_write),
         .reg_address        (reg_address),
         .event_head         (event_head),
