@@ -102,3 +102,69 @@ worst tenth of the failing endpoints (``-repair_tns 10``): it took setup at
 SS from -123.3 to -54.3 ps in about 20 minutes and then stopped with
 ``[ERROR GRT-0232] Routing congestion too high`` in its own incremental
 route, so it is not in the flow.
+
+Run 38's top
+------------
+
+Built by ``make`` at commit 4517e58 on the routing-stage views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow's own reading)
+     - run 38's top
+     - run 37's top (final channel views, old estimate)
+   * - placement, worst setup slack
+     - +1.3 ps
+     - +24.1 ps
+   * - clock stage: targets at SS and FF
+     - 845.2 and 551.2 ps (tap means spread 17.6 ps at SS)
+     - 845.2 ps at SS
+   * - clock stage after repair: setup at SS, hold at SS and FF
+     - -41.0 ps (849 endpoints, total -5.90 ns, all on the controller's
+       ``rd_data`` pins into the channels), +36.7 and +14.8 ps (1,165 hold
+       buffers)
+     - -14.2 ps, hold +5.0 ps at FF (1,694 buffers)
+   * - shift hold stage at FF and SS
+     - +14.9 ps (180 buffers) and +38.6 ps
+     - +15.0 ps (113 buffers) and +37.9 ps
+   * - global route before repair (merged estimate): setup at SS, hold at FF
+     - -134.8 and -4.9 ps, no overflow
+     - -93.5 and -10.7 ps (each layer's capacitance)
+   * - after the routing stage's hold repair
+     - hold +8.6 ps at FF (120 buffers), +32.9 ps at SS
+     - -0.3 ps at FF (50 buffers)
+
+The routing-stage views put the same clock latency in the channel as the
+final ones (the taps' targets are equal to the tenth of a picosecond), but
+not the ECO rounds' repairs of the channel's north paths, so the ``rd_data``
+pins read about 27 ps worse at the clock stage than on run 37's final
+views.
+
+At global route, read with the routing stage's own merged estimate in a
+session of its own (``report_tns``: -55.73 ns at SS), the worst endpoints are
+the event log's capture of event stage 6 (-134.8 ps into
+``capture_code[6][1]``), event stage 7's inputs from its channel (-79.7 ps)
+and then the ``rd_data`` pins (-69.1 ps and below). The worst path's clock is
+now what the clock stage built: the launch tap arrives at 947.0 ps and the
+capture tap at 824.8 ps at SS (late and early), and the 122 ps between them
+are mostly the two 5% derates on the 900 ps of clock that a stretch and the
+centre do not share. The data path takes 834 ps after the clock-to-output:
+two hold buffers (105 ps) that serve another load of the same register, the
+log's decode, and the wire to the centre through three repeaters. The clock
+stage's setup repair cannot see the wire as the global route draws it, and a
+setup repair at global route stopped on GRT-0232 (above).
+
+The event log's centre stage (commit 61e6d05)
+---------------------------------------------
+
+So that path leaves the cycle that it cannot fit: each channel's events pass
+a second register stage at the centre, ahead of the log only (instances
+``u_event_log_stage[c].u_stage``, which the clock stage's centre list
+already takes in with ``u_event_log*``), and the log takes every channel's
+events one cycle later; the counters keep the first stage. The top's bench
+(15 of 15 items), coverage (3 of 3) and mutant run (3 of 3, the same two
+survivors in the phase generator, the second now numbered 106) passed on it
+in a separate work tree, and the CI passed from a clean clone of the commit
+(14 passed, 0 failed in 1,081 s). It has not been synthesized into a placed
+or routed top yet.

@@ -115,7 +115,7 @@ models. The ASAP7 platform files are read where `$FLOW_HOME` puts them.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed`; 14 passed, 0 failed in 1,259 s (21 minutes) from a clean clone of commit 4517e58 with an empty HOME, at low priority beside run 38's top detailed route (1,491 s at commit 9425b11 with the machine to itself). The top's synthesis and early sign-off, started first, make the longest chain |
+| `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed`; 14 passed, 0 failed in 1,081 s (18 minutes) from a clean clone of commit 61e6d05 with an empty HOME, at low priority beside run 38's top detailed route (1,259 s at commit 4517e58) (1,491 s at commit 9425b11 with the machine to itself). The top's synthesis and early sign-off, started first, make the longest chain |
 | `make ci` | model tests, four-state reset check, signoff's design, bench and coverage checks of both levels, the mutants of both levels, the channel through placement with its early sign-off, floorplan and scan-rule checks, and the top's synthesis with its early sign-off |
 | `make place LEVEL=mee_channel` | the channel through synthesis, floorplan, scan swap, grid and placement with stitching |
 | `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, three ECO rounds on the routed database (two of timing repair with a route of the changed nets, one of threshold-voltage swaps with no wire changed), fill and GDS (run 37: about 1 h 45 min to the routing stage's detailed route, 3 h 0 min for that route, 1 h 50 min and 2 h 45 min for the two ECO routes; the same build as run 38 on a faster machine: 1 h 0 min to the detailed route, 1 h 38 min for it) |
@@ -138,12 +138,19 @@ channel by its own power map (finding R19).
 ## RTL freeze
 
 Commit 800dd65. The channel's pin order, `flow/mee_channel.pins`, is frozen at
-the same commit. Two RTL changes have been made since, each for a report:
+the same commit. Three RTL changes have been made since, each for a report:
 commit dd2400b registers the channel's idle status bit on `clk` before the
 ring node's synchronizer (sign-off's crossings check of run 15), and commit
 18f180d builds the counter cache's fill enable from two kept nets, since run
 32's clock stage read 395 ps from `wr_valid` against about 350 ps that the
-port's budget leaves; the function is unchanged.
+port's budget leaves; the function is unchanged. Commit 61e6d05 adds a second
+register stage of each channel's events at the top's centre, ahead of the
+event log only, since run 38's global route read -134.8 ps at SS from a far
+event stage into the log's capture (finding R34); the log then takes every
+channel's events one cycle later, which the interface leaves open, and the
+top's bench, coverage and mutant runs pass on it (CI, 14 passed, 0 failed in
+1,081 s from a clean clone of that commit with an empty HOME). No top with
+this stage has been placed or routed yet.
 
 ## Documents
 
