@@ -1024,11 +1024,13 @@ of run 38). Two new findings come from the top's clock paths.
        from the stage (two hold buffers, 105 ps, sit on it) and a capture
        clock 122 ps ahead of the launch, of which about 90 ps are the two 5%
        derates on 900 ps of clock that the stretch and the centre do not
-       share. Proposed: a register stage for the event bus near the centre
-       (one cycle more for every channel alike), or the centre's taps off the
-       stretches' trunk; neither is built.
+       share. Fix: a second register stage of each channel's events at the
+       centre, ahead of the log only, so that every channel's events reach
+       the log one cycle later alike (commit 61e6d05).
      - run 38's top at global route: -134.8 ps into
-       ``capture_code[6][1]``; not closed
+       ``capture_code[6][1]`` without the stage; with it, the top's bench,
+       coverage and mutant runs pass (CI at commit 61e6d05); no top with the
+       stage has been placed or routed, so not closed
    * - R22, R25
      - Unchanged; the top's views were the channel's before its ECO rounds.
      - run 38's top at global route: the controller's ``rd_data`` pins into
