@@ -82,8 +82,8 @@ that sets it is the acceptance rule in the specification. Its effect at the
 ports is that a counter-hit read's data pads are ready within 32 cycles, that
 nothing is accepted while a miss is outstanding, and that ``rd_`` and ``wr_``
 never need to stall. A write that clears the accept enable takes effect within
-4 cycles of ``clk`` after the packet's first data byte has passed the
-channel's node.
+4 cycles of ``clk`` after the ``ring_clk`` edge at which the channel's node
+samples the packet's first data byte.
 
 While an accepted write (refused or not) has not yet left on ``ct_``, the
 read-after-write check is made on the offer of the cycle before. ``req_ready``
@@ -142,7 +142,8 @@ On a miss the channel first writes back a dirty victim: a ``ctr_`` request
 with op writeback and the victim's page, and, from the cycle of that
 handshake on, two ``ct_`` beats with status counter that hold the block
 (devices 0 to 7, beat 0 the low half, device 8 zero, device 9 the parity).
-Then it sends a fetch for the missed page and waits for the fill.
+After the writeback's second ``ct_`` beat it sends a fetch for the missed
+page and waits for the fill.
 ``ctr_valid``, ``ctr_op`` and ``ctr_page`` leave registers and are held
 unchanged from the cycle ``ctr_valid`` rises until the handshake, and
 ``ctr_valid`` is low in the cycle after it. The controller fetches the block,
@@ -236,7 +237,9 @@ last byte, long before the next packet can end. If ``clk`` is stopped, a write
 packet to node 0 whose last byte arrives before the previous write has crossed
 is dropped, and the previous write is performed once ``clk`` runs again.
 Nothing reports the dropped write. While ``clk`` is stopped the host should
-therefore send at most one write to node 0.
+therefore send at most one write to node 0. A read packet to node 0 fetches
+only after every earlier write packet to node 0 has been performed or
+dropped.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -245,7 +248,8 @@ Top registers (node 0)
 address      kind  content
 ===========  ====  =============================================================
 0x00         RO    identification, 0x4D454501
-0x01         RO    bit 0 keys valid, bit 1 key load busy
+0x01         RO    bit 0 keys valid (cleared when a load starts, set when it
+                   ends), bit 1 key load busy
 0x02         WO    key load: writing bit 0 as 1 starts a load
 0x04..0x07   WO    data key, word ``i`` is bits ``32i+31`` to ``32i``
 0x08..0x09   WO    hash key ``H``, word ``i`` is bits ``32i+31`` to ``32i``
@@ -259,8 +263,8 @@ address      kind  content
 0x60         WO    writing any value clears every counter
 ===========  ====  =============================================================
 
-Write-only registers read as 0, and writes to read-only registers are
-ignored.
+Bits that are not listed read 0. Write-only registers read as 0, and writes
+to read-only registers are ignored.
 
 The event log holds 16 events of codes 5, 6, 7 and 10. Each channel has a
 capture register, and a round-robin arbiter moves one event per cycle into the
@@ -281,8 +285,10 @@ Channel registers (node 1 + c)
 =======  ====  =================================================================
 address  kind  content
 =======  ====  =================================================================
-0x00     RO    bit 0 keys valid, bit 1 tags invalidated, bit 2 miss outstanding,
-               bit 3 idle, bits 6 to 4 ``chan_id``
+0x00     RO    bit 0 keys valid, bit 1 tags invalidated, bit 2 miss outstanding
+               (from a lookup's miss until its fill is installed), bit 3 idle
+               (no accepted request is unfinished at the ports), bits 6 to 4
+               ``chan_id``
 0x01     RW    bit 0 accept enable (1 after a ring reset)
 =======  ====  =================================================================
 
@@ -398,7 +404,8 @@ and the settling of the handshake synchronizers, which are not reset.
 While a domain is in reset no port behind it accepts a transfer: ``req_ready``
 and ``wr_ready`` are low, ``ctr_valid``, ``pt_valid``, ``ct_valid``,
 ``evt_valid`` and ``rk_idle`` are low, and ``rd_``, ``wr_`` and ``rk_`` input
-beats are ignored. In the ring domain ``ring_out_valid`` is low and input bytes
+beats are ignored. A core reset ends an offer on ``req_``, and ``req_`` is
+ignored in reset. In the ring domain ``ring_out_valid`` is low and input bytes
 are ignored. Both resets assert at once. ``wr_ready`` falls with ``rst_n``, the
 other core outputs are low from the first ``clk`` edge after it, and
 ``ring_out_valid`` is low from the first ``ring_clk`` edge after ``ring_rst_n``
@@ -453,7 +460,9 @@ Chain inputs are sampled by phase 0 and chain outputs change after phase 3.
 because the clock muxes switch with ``scan_en`` and must find every phase
 parked low.
 
-In capture mode the register ring works as in functional mode. A shift loads
+In capture mode every register takes its functional next state at each
+``clk`` and ``ring_clk`` edge, so the core and the ring work as in functional
+mode. A shift loads
 every ring stage from the chains, so the bytes in flight are lost, and after
 ``shift_run`` frames ``ring_out_valid`` and ``ring_out_data`` show chain data,
 which can be a valid byte with any value. Each ``ring_clk`` edge moves every
