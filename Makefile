@@ -158,11 +158,11 @@ pins:
 	$(PYTHON) scripts/pin_order.py flow/mee_channel.pins
 
 # CI: the bench, design and coverage checks of both levels, the channel's mutants, the channel through
-# placement with its early sign-off and floorplan check, and the top's
-# synthesized netlist against its constraints. Each step leaves a .pass or
+# placement with its early sign-off and floorplan check, the top's
+# synthesized netlist against its constraints, and the test-entry wipe check. Each step leaves a .pass or
 # .fail mark in build/ci. The steps start in this order, three at a time, so
 # the longest chain (the top's synthesis and early sign-off) starts first.
-CI_STEPS := top-synth top-early channel-place channel-early channel-floorplan channel-scan model-test xcheck channel-function channel-coverage channel-mutants top-function top-coverage top-mutants
+CI_STEPS := top-synth top-early channel-place channel-early channel-floorplan channel-scan model-test xcheck channel-function channel-coverage channel-mutants top-function top-coverage top-mutants entry-wipe
 
 ci: sram-views
 	@rm -rf build/ci
@@ -200,6 +200,8 @@ ci-model-test:
 	$(call ci_step,model-test,$(PYTHON) -m pytest -q -p no:cacheprovider model)
 ci-xcheck:
 	$(call ci_step,xcheck,$(MAKE) xcheck)
+ci-entry-wipe:
+	$(call ci_step,entry-wipe,$(MAKE) -C tests/unit/entry_wipe)
 ci-top-synth:
 	$(call ci_step,top-synth,$(MAKE) synth LEVEL=mee_top)
 ci-top-early: ci-top-synth

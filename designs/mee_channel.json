@@ -101,7 +101,8 @@
       "+test=reset +seed=8",
       "+test=reset_min +seed=9",
       "+test=ring +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=write_stream +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

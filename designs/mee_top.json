@@ -97,7 +97,9 @@
       "+test=registers +seed=7",
       "+test=scan_pause +seed=8",
       "+test=clock_stop +seed=9",
-      "+test=log_pop +seed=10"
+      "+test=log_pop +seed=10",
+      "+test=ring_reset_stop +seed=11",
+      "+test=entry_wipe +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -148,9 +148,11 @@ Second reading
      - Nothing cleared the keys on test entry, so the data key, ``H`` and the
        round-key files could be shifted out of the chains.
      - high
-     - On test entry the top holds the core reset of every level for 32
-       cycles before the internal test mode rises.
-     - top bench ``test=test_mode``
+     - On test entry the top holds the core reset of every level for 256
+       cycles before the internal test mode rises, long enough to write zeros
+       into every pad SRAM entry as well.
+     - top bench ``test=test_mode`` and ``test=entry_wipe``; unit bench
+       ``entry_wipe``
    * - S3
      - No port announced the fall of ``scan_en``, so the shift-run flop either
        cut a frame short or stayed set with two phases high, which gave two
@@ -1037,3 +1039,56 @@ of run 38). Two new findings come from the top's clock paths.
        the channels at -69.1 ps at SS, on views that lack the ECO rounds'
        repairs of the channel's north paths (run 37's top on the final views:
        -28.9 ps); not closed
+
+RTL defects found after layout
+------------------------------
+
+Four defects were reproduced in simulation of the RTL after run 38. Each is
+mended at the same commit, and each has a bench case that fails on the RTL
+before the mend and passes after it (the record of run 39).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - #
+     - what was done
+     - what the runs show
+   * - R35
+     - New. The write path's and the read path's room flags were read from
+       their queue pointers before the line entering in the same cycle, and
+       the counter stage reports that line done in the same cycle, so a
+       refused write (which takes no pad job) could be accepted with four
+       lines already in the write path and overwrite a waiting line's data.
+       Fix: both flags count the line taken in that cycle.
+     - channel bench ``overflow``: ``req_ready`` high with four writes in
+       the write buffer before the mend, passes after; the bench now checks
+       in every test that ``req_ready`` is low while either buffer holds
+       four lines
+   * - R36
+     - New. The write path released its staged pads with the second beat,
+       and the next line's pads reached the staging registers six cycles
+       later, a loop of 26 cycles a line. Fix: the pads are released with
+       the first beat; the next line's pads cannot overwrite them before
+       the second beat has been registered.
+     - channel bench ``write_stream``: 25.87 cycles a line before, 25.00
+       after
+   * - R37
+     - New. After a ring reset with ``clk`` stopped, the ring head's core
+       side stopped following at the edge where the request synchronizer
+       first showed the reset level, so the next edge repeated the last
+       node-0 write. Fix: the core side follows for one more ``clk`` edge.
+     - top bench ``ring_reset_stop``: a second event pop before the mend,
+       passes after
+   * - R38
+     - New. Test entry cleared only registers with a reset branch, so the
+       write buffer, the port registers, ``pt_data``, the MAC registers, the
+       ring head's write data and the pad SRAMs kept plaintext, pads or
+       values made from ``H`` into test mode. Fix: those registers load
+       zeros through their data inputs in reset, the pad SRAMs are written
+       with zeros one entry a cycle, and the entry reset is held for 256
+       cycles instead of 32.
+     - top bench ``entry_wipe`` and the harness ``tests/unit/entry_wipe``,
+       which reads every secret-holding register and SRAM entry once the
+       internal test mode is up: nonzero values before the mend, none after
+       (three seeds)

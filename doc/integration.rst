@@ -261,7 +261,9 @@ The tester's sequence is:
 
 1. Raise ``test_mode`` with ``clk`` running. The macro holds its core reset
    and clears every key, pad and buffer before the internal test mode rises.
-2. Run ``clk`` for at least 40 cycles, then stop it low and run ``test_clk``
+   The host keeps keys off the ring while it does, as the interface
+   requires.
+2. Run ``clk`` for at least 264 cycles, then stop it low and run ``test_clk``
    for at least 8 cycles.
 3. Raise ``scan_en``, then ``shift_run``. With ``test_clk`` at 400 MHz every
    frame of four phases (10 ns) shifts one bit through each of the 132

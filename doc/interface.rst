@@ -241,6 +241,16 @@ therefore send at most one write to node 0. A read packet to node 0 fetches
 only after every earlier write packet to node 0 has been performed or
 dropped.
 
+After a ring reset the top's core domain takes its first transfer from node 0
+after the third ``clk`` edge that follows ``ring_rst_n`` rising (the fourth
+with a metastable first sample). A write or read to node 0 whose last byte
+(for a read, its address byte) comes before then, or within two ``ring_clk``
+cycles after it, may be dropped. A dropped read fetches nothing, so the next
+read to node 0 returns 0. With ``clk`` running this never happens, because the
+first packet after a ring reset ends long after that edge. After a ring reset
+with ``clk`` stopped, the host should send nothing to node 0 until ``clk`` has
+run for four cycles and then three ``ring_clk`` cycles have passed.
+
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -449,10 +459,14 @@ Test
 Raising ``test_mode`` at the top asserts the core reset of the top and of
 every channel at once, as ``rst_n`` does, so ``req_ready`` and every core
 valid are low from the first ``clk`` edge after it. Test entry clears all
-secrets before the internal test mode rises (see the specification): run
-``clk`` for at least 40 cycles after raising ``test_mode``, then ``test_clk``
-for at least 8 cycles, before raising ``scan_en``. In shift mode ``test_clk``
-runs at 400 MHz and frames of four phases run while ``shift_run`` is high.
+secrets before the internal test mode rises, 258 ``clk`` edges after
+``test_mode`` (see the specification): run ``clk`` for at least 264 cycles
+after raising ``test_mode``, then ``test_clk`` for at least 8 cycles, before
+raising ``scan_en``. The nine pass-through stages of the ring take
+``ring_in_data`` in every ``ring_clk`` cycle, and no core reset clears them.
+So from raising ``test_mode`` until the internal test mode rises, the host
+sends no packet and drives no key on ``ring_in_data`` while ``ring_clk`` runs
+for at least 9 cycles. In shift mode ``test_clk`` runs at 400 MHz and frames of four phases run while ``shift_run`` is high.
 Chain inputs are sampled by phase 0 and chain outputs change after phase 3.
 
 ``shift_run`` must be low whenever ``scan_en`` is low. It is raised after

@@ -232,7 +232,7 @@ fourth is written, since ``evt_`` leaves from a register. For a miss the bound c
 Plaintext waits for verification, and so for the MAC pad. With the data
 returned at the earliest, 34 cycles after the request, the first plaintext
 beat leaves about 56 cycles after the request: 21 cycles from the second
-read-data beat, which covers the hash over the received ciphertext, the MAC
+read-data beat for an isolated read, and up to 26 at the full rate, which covers the hash over the received ciphertext, the MAC
 compare and the staged pads. A correction adds about 160 cycles to that
 line.
 
@@ -560,21 +560,57 @@ phase needs no latch. No chain ends on a synchronizer's first stage.
 Test entry
 ~~~~~~~~~~
 
-The keys are write-only, so scan must not shift them out. When ``test_mode``
-rises at the top, ``mee_test_entry`` holds the core reset of the top and of
-every channel asserted from the cycle it sees ``test_mode`` high, which
-zeroes the key registers, round-key files, hash keys, AES state, pads and
-buffers. After 32 cycles of that reset (34 cycles after ``test_mode`` rises,
-35 with a metastable first sample) the internal test mode rises, which
-switches the clock muxes, holds the reset synchronizers released and passes
-``scan_en``. The tester must run ``clk`` for at least 40 cycles after raising
+The keys are write-only, so scan must not shift them out, and neither may it
+shift out plaintext, a pad or a value derived from the data key or ``H``. When
+``test_mode`` rises at the top, ``mee_test_entry`` holds the core reset of the
+top and of every channel asserted from the cycle it sees ``test_mode`` high.
+After 256 cycles of that reset (258 cycles after ``test_mode`` rises, 259 with
+a metastable first sample) the internal test mode rises, which switches the
+clock muxes, holds the reset synchronizers released and passes ``scan_en``.
+The tester must run ``clk`` for at least 264 cycles after raising
 ``test_mode``, and then ``test_clk`` for at least 8 cycles, before raising
-``scan_en``. The second rule is there because phases 2 and 3 are high while
-the Johnson counter is held, so their clock gates keep their power-up state
-until the counter runs. When ``test_mode`` falls the internal test mode falls
-at once. The counter is not in a chain and is cleared while ``test_mode`` is
-low. After test mode the host applies both resets, since the ring framing is
-random after a shift, and loads fresh keys.
+``scan_en``. The second rule is there because phases 2 and 3 are high while the Johnson
+counter is held, so their clock gates keep their power-up state until the
+counter runs. When ``test_mode`` falls the internal test mode falls at once.
+The counter is not in a chain and is cleared while ``test_mode`` is low. After
+test mode the host applies both resets, since the ring framing is random after
+a shift, and loads fresh keys.
+
+The reset clears every register and SRAM entry that can hold a secret, as the
+table shows. The SRAM clocks are ``clk`` itself, so the pad SRAMs run through
+the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - held value
+     - cleared by
+   * - key registers, key schedule, round-key files, hash keys, AES state,
+       park and data-pad registers, staging registers
+     - their reset branch
+   * - key bus stages at the top
+     - zeros from the key unit, a cycle a stage
+   * - write buffer
+     - zeros written into every slot through its fill port
+   * - pad SRAM entries
+     - zeros written into one entry a cycle, 128 cycles in all, while the read
+       port reads a wiped entry, so the macro's output register ends at zero
+   * - MAC operand and multiplier stage, stored MAC, read check value
+     - loaded from the cleared write word and from the multiplier, which
+       gives zero once ``H`` is clear (within three cycles)
+   * - plaintext out (``pt_data``), write-data port register
+     - loaded with zero
+   * - register-write data of the ring head
+     - a reset branch on the core side, and on the ring side a write's data
+       is kept only until the core has taken it
+
+Every core reset does the same, and a shorter one stops the SRAM wipe part
+way. That is harmless, because an entry is read only after a pad has been
+written to it since the reset. The ring's pass-through stages hold whatever
+``ring_in_data`` carried in the last cycles, and no core reset can clear
+them, so the interface asks the host to carry no key on the ring during test
+entry.
 
 Resets
 ------
@@ -590,7 +626,12 @@ A register access crosses between the two domains by a toggle handshake.
 The ring side's request level is reset to 0. The core side follows the ring
 side's level while it is in reset and while the ring domain is (the top
 synchronizes ``ring_rst_n`` into the core domain for this), so a reset of
-either side alone never creates a transfer and never repeats one. A write is
+either side alone never creates a transfer and never repeats one. After a ring
+reset the core side follows up to and including the third ``clk`` edge after
+``ring_rst_n`` rises, one edge past its synchronized reset. The request
+synchronizers have no reset and hold their levels while ``clk`` is stopped, so
+after a ring reset with ``clk`` stopped they show the ring side's reset level
+only from the second edge, and the third is the first that can copy it. A write is
 performed at most once. It is dropped only when a reset meets it before the
 core domain has taken it, and a read whose fetch meets a core reset returns
 0. Copying the other side's level on release, which looks simpler, fails: a

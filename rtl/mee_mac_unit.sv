@@ -98,10 +98,12 @@ module mee_mac_unit (
     assign read_operand = read_running ? (product ^ rmac_word) : rmac_word;
     assign write_operand = write_running ? (product ^ wmac_word) : wmac_word;
 
+    // The operand is a partial sum that gives H away with the line, so reset
+    // loads the write chain's word, which the write path clears in reset.
     always_ff @(posedge clk) begin
         if (read_take) begin
             operand <= read_operand;
-        end else if (write_take) begin
+        end else if (write_take || reset) begin
             operand <= write_operand;
         end
     end

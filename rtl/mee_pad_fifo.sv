@@ -199,15 +199,39 @@ module mee_pad_fifo #(
         end
     end
 
+    // Wipe in reset
+    // The entries keep their pads after the line has gone, so a reset writes
+    // zeros into one entry a cycle. The grants are clear from the first cycle
+    // of reset, which makes write_pad zero from then on, so it takes 129 cycles
+    // to reach every entry, and only test entry holds the reset that long. The
+    // read port runs in reset as well, at entry 64 (write path, slot 0, pad 0),
+    // so that the macro's output register ends up holding a wiped entry.
+    logic [6:0] wipe_address;
+    logic       sram_write;
+    logic [6:0] sram_write_address;
+    logic       sram_read;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            wipe_address <= wipe_address + 7'd1;
+        end else begin
+            wipe_address <= '0;
+        end
+    end
+
+    assign sram_write = write_enable | reset;
+    assign sram_write_address = reset ? wipe_address : write_address;
+    assign sram_read = read_enable | reset;
+
     // SRAM k holds bits 64k+63 to 64k of every pad
     for (genvar k = 0; k < 2; k++) begin : g_sram
         mee_sram_pad u_sram_pad (
             .clk           (sram_clk),
-            .read_enable   (read_enable),
+            .read_enable   (sram_read),
             .read_address  (read_address),
             .read_data     (fetch_data[64 * k +: 64]),
-            .write_enable  (write_enable),
-            .write_address (write_address),
+            .write_enable  (sram_write),
+            .write_address (sram_write_address),
             .write_data    (write_pad[64 * k +: 64])
         );
     end

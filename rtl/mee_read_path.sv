@@ -153,12 +153,16 @@ module mee_read_path (
     logic [2:0]  line_in_pointer;
     logic [2:0]  line_out_pointer;
     logic        line_full;
+    logic [2:0]  line_count;
     logic        line_empty;
 
     assign line_full = (line_in_pointer[2] != line_out_pointer[2]) && (line_in_pointer[1:0] == line_out_pointer[1:0]);
     assign line_empty = line_in_pointer == line_out_pointer;
     assign line_ready = ~line_full;
-    assign rd_room = ~line_full;
+    assign line_count = line_in_pointer - line_out_pointer;
+
+    // The line taken in this cycle counts, as in the write path
+    assign rd_room = ~line_full & ~(line_valid & line_count == 3'd3);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -260,12 +264,14 @@ module mee_read_path (
     // MAC check value
     // The register takes the hash when it arrives and the MAC pad and stored
     // MAC whenever the pad is staged, so it ends as hash ^ M ^ T in either order.
+    // Reset loads it from the multiplier, which gives zero once the hash key is
+    // clear, because a hash or a difference of hashes gives H away.
     logic        check_load;
     logic [63:0] check_hash;
     logic [63:0] check_mask;
 
-    assign check_load = rmac_hash_valid || (head_state == HEAD_VERIFY && rpad_mac_valid);
-    assign check_hash = rmac_hash_valid ? rmac_hash : check;
+    assign check_load = rmac_hash_valid || (head_state == HEAD_VERIFY && rpad_mac_valid) || reset;
+    assign check_hash = (rmac_hash_valid || reset) ? rmac_hash : check;
     assign check_mask = rpad_mac_valid ? (rpad_mac[63:0] ^ head_mac) : '0;
 
     always_ff @(posedge clk) begin
@@ -387,10 +393,13 @@ module mee_read_path (
         end
     end
 
+    // Reset clears the plaintext beat through the poison zeroing
     always_ff @(posedge clk) begin
         if (send_first || send_second) begin
             pt_id <= buffer_id[head_pointer[1:0]];
-            pt_data <= (send_status == STATUS_POISON) ? '0 : send_plain;
+        end
+        if (send_first || send_second || reset) begin
+            pt_data <= (send_status == STATUS_POISON || reset) ? '0 : send_plain;
         end
     end
 

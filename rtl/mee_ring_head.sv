@@ -4,7 +4,8 @@
 // packet starts its fetch at its address byte and returns, in its data bytes,
 // the value that the previous read packet fetched. Writes and reads cross on
 // toggle handshakes of their own. The core side follows the ring side's level
-// during either reset, so a reset drops a transfer in flight and never creates one.
+// during either reset, so a reset drops a transfer in flight and never creates
+// or repeats one.
 module mee_ring_head (
     input  logic         ring_clk,
     input  logic         ring_reset,
@@ -69,6 +70,7 @@ module mee_ring_head (
     logic [31:0] read_data;
     logic [31:0] read_value;
     logic        follow;
+    logic        ring_reset_late;
     logic [2:0]  counter_channel;
     logic        counter_range;
 
@@ -105,6 +107,9 @@ module mee_ring_head (
         if (ring_in_valid && byte_index == 3'd4) begin
             packet_data[23:16] <= ring_in_data;
         end
+        if (last_byte) begin
+            packet_data <= '0;
+        end
     end
 
     // Write request
@@ -121,10 +126,13 @@ module mee_ring_head (
         end
     end
 
+    // Data bytes can be a key word, so they are kept only until the core has taken them
     always_ff @(posedge ring_clk) begin
         if (write_issue) begin
             write_address <= packet_address;
             write_data <= {ring_in_data, packet_data};
+        end else if (write_request == write_ack_ring) begin
+            write_data <= '0;
         end
     end
 
@@ -200,7 +208,15 @@ module mee_ring_head (
     );
 
     // Core side handshake
-    assign follow = core_reset | ring_reset_core;
+    // We follow for one clk edge past the synchronized ring reset, because that
+    // is released at the edge where the request synchronizer first shows a
+    // level sampled after ring_rst_n rose. With clk stopped during the ring
+    // reset, the level before that edge is still the one from before it.
+    always_ff @(posedge clk) begin
+        ring_reset_late <= ring_reset_core;
+    end
+
+    assign follow = core_reset | ring_reset_core | ring_reset_late;
     assign write_pending = write_request_core != write_ack;
     assign read_pending = (read_request_core != read_ack) & ~read_fetch;
 
@@ -225,9 +241,16 @@ module mee_ring_head (
     always_ff @(posedge clk) begin
         if (!follow && write_pending) begin
             reg_address <= write_address;
-            reg_write_data <= write_data;
         end else if (!follow && read_pending) begin
             reg_address <= read_address;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            reg_write_data <= '0;
+        end else if (!follow && write_pending) begin
+            reg_write_data <= write_data;
         end
     end
 

@@ -78,9 +78,10 @@ module mee_write_path (
         end
     end
 
+    // Reset clears the port register, which can hold a write's plaintext
     always_ff @(posedge clk) begin
-        beat_poison <= wr_poison;
-        beat_data <= wr_data;
+        beat_poison <= wr_poison & ~reset;
+        beat_data <= reset ? '0 : wr_data;
     end
 
     // Write buffer
@@ -101,14 +102,20 @@ module mee_write_path (
         end
     end
 
+    // Reset writes zeros into both halves of every slot through the fill port,
+    // which costs one gate a data bit rather than one a buffer bit.
+    logic [255:0] fill_data;
+
+    assign fill_data = reset ? '0 : beat_data;
+
     for (genvar slot = 0; slot < 4; slot++) begin : g_buffer
         always_ff @(posedge clk) begin
-            if (beat_valid && !fill_second && fill_pointer[1:0] == slot) begin
-                buffer_data[slot][255:0] <= beat_data;
+            if (reset || (beat_valid && !fill_second && fill_pointer[1:0] == slot)) begin
+                buffer_data[slot][255:0] <= fill_data;
                 buffer_poison[slot] <= beat_poison;
             end
-            if (beat_valid && fill_second && fill_pointer[1:0] == slot) begin
-                buffer_data[slot][511:256] <= beat_data;
+            if (reset || (beat_valid && fill_second && fill_pointer[1:0] == slot)) begin
+                buffer_data[slot][511:256] <= fill_data;
             end
         end
     end
@@ -139,13 +146,18 @@ module mee_write_path (
     logic        order_full;
     logic        order_empty;
     logic        order_take;
+    logic [2:0]  order_count;
     logic        head_refused;
     logic [5:0]  head_id;
 
     assign order_full = (order_in_pointer[2] != order_out_pointer[2]) && (order_in_pointer[1:0] == order_out_pointer[1:0]);
     assign order_empty = order_in_pointer == order_out_pointer;
     assign line_ready = ~order_full & ~wb_valid;
-    assign wr_room = ~order_full;
+    assign order_count = order_in_pointer - order_out_pointer;
+
+    // The line taken in this cycle counts, because the counter stage reports
+    // it done in the same cycle and the intake would otherwise accept a fifth.
+    assign wr_room = ~order_full & ~(order_take & order_count == 3'd3);
     assign order_take = line_valid && line_ready;
 
     always_ff @(posedge clk) begin
@@ -226,13 +238,19 @@ module mee_write_path (
         end
     end
 
+    // The staged pads are released with the first beat. The next line's pads
+    // reach the staging registers no earlier than two cycles later, after the
+    // second beat has been sent, and the one cycle saved keeps a stream of
+    // writes within 25 cycles a line.
     assign head_advance = send_refused || head_state == HEAD_SECOND;
-    assign wpad_done = head_state == HEAD_SECOND;
+    assign wpad_done = head_state == HEAD_FIRST;
     assign wb_ready = head_state == HEAD_COUNTER_SECOND;
 
     // Ciphertext and stored MAC
     // The MAC register takes the hash and the selected half of the MAC pad in
     // whichever order they come. A poisoned line is masked with M[127:64].
+    // Reset loads it from the multiplier, which gives zero once the hash key is
+    // clear, because an unmasked hash gives H away.
     logic [511:0] cipher;
     logic [63:0]  mac_pad;
     logic [63:0]  mac_hash;
@@ -242,9 +260,9 @@ module mee_write_path (
 
     assign cipher = head_data ^ wpad_data;
     assign mac_pad = head_poison ? wpad_mac[127:64] : wpad_mac[63:0];
-    assign mac_hash = wmac_hash_valid ? wmac_hash : stored_mac;
+    assign mac_hash = (wmac_hash_valid || reset) ? wmac_hash : stored_mac;
     assign mac_mask = wpad_mac_valid ? mac_pad : '0;
-    assign mac_load = wmac_hash_valid || (head_state == HEAD_MASK && wpad_mac_valid);
+    assign mac_load = wmac_hash_valid || (head_state == HEAD_MASK && wpad_mac_valid) || reset;
 
     always_ff @(posedge clk) begin
         if (mac_load) begin
@@ -274,8 +292,9 @@ module mee_write_path (
         end
     end
 
+    // In reset the buffer and the staged pads are zero, so this clears the word
     always_ff @(posedge clk) begin
-        if (stream_load) begin
+        if (stream_load || reset) begin
             wmac_word <= cipher[64 * stream_index +: 64];
         end
     end

@@ -199,7 +199,8 @@ module mee_channel_tb;
         agent.wait_idle(200 * count);
     endtask
 
-    // Core reset of a given length in core cycles, asserted at a random point of a cycle
+    // Core reset of a given length in core cycles, asserted at a random point of a cycle.
+    // The reset clears the last plaintext beat from pt_data.
     task automatic core_reset(int length);
         #(clk_period * ($urandom_range(90, 10) / 100.0));
         rst_n = 1'b0;
@@ -207,6 +208,9 @@ module mee_channel_tb;
         host.forget(node);
         traffic_on = 0;
         #(clk_period * length);
+        if (bus.pt_data !== '0) begin
+            fail($sformatf("pt_data holds %h after %0d cycles of core reset", bus.pt_data, length));
+        end
         rst_n = 1'b1;
         agent.reset_release();
     endtask
@@ -505,6 +509,7 @@ module mee_channel_tb;
         logic [27:0] page = (28'($urandom) & ~28'h3f) | 28'd5;
         logic [27:0] cold = page + 28'h40;
         logic [27:0] fresh = page + 28'h80;
+        logic [27:0] crowd = page + 28'd1;
         logic [511:0] block = '0;
         logic [511:0] data_first = random_line();
         int tag;
@@ -557,6 +562,60 @@ module mee_channel_tb;
         void'(agent.push(OP_READ, line_of(fresh, 7)));
         void'(agent.push(OP_READ, line_of(fresh, 8)));
         agent.wait_idle(1000);
+
+        // Four refused writes behind a write that waits for its pads. The
+        // fourth must wait for a free write-buffer slot, and the waiting
+        // write's beats must carry its own data.
+        block = agent.counter_block(crowd);
+        block = set_minor(block, 6'd5, 7'd127);
+        block = set_minor(block, 6'd9, 7'd20);
+        block = set_minor(block, 6'd10, 7'd30);
+        agent.dram_counter[crowd] = block;
+        agent.write_delay_min = 1;
+        agent.write_delay_max = 1;
+        void'(agent.push(OP_WRITE, line_of(crowd, 10), random_line()));
+        void'(agent.push(OP_WRITE, line_of(crowd, 9), random_line()));
+        for (int n = 0; n < 4; n++) begin
+            void'(agent.push(OP_WRITE, line_of(crowd, 5), random_line()));
+        end
+        agent.wait_idle(1000);
+        agent.write_delay_min = 1;
+        agent.write_delay_max = 3;
+    endtask
+
+    // Counter-hit writes back to back to one page, each with its data in the
+    // two cycles after acceptance, must be taken one every 25 cycles
+    task automatic run_write_stream();
+        logic [27:0] page = 28'($urandom) & ~28'h3f;
+        logic [511:0] block = '0;
+        real line_cycles;
+
+        block[63:0] = random64();
+        for (int n = 0; n < 64; n++) begin
+            block = set_minor(block, 6'(n), 7'($urandom_range(39)));
+        end
+        agent.dram_counter[page] = block;
+        warm_pages(page, 1);
+        agent.write_delay_min = 1;
+        agent.write_delay_max = 1;
+        agent.measured_count = 0;
+        agent.measured_first = -1;
+        agent.measured_last = -1;
+
+        // The first ten lines settle the schedule and are left out of the figure
+        for (int i = 0; i < 250; i++) begin
+            void'(agent.push(OP_WRITE, line_of(page, i % 40), random_line(), 0, 0, i >= 10));
+        end
+        agent.wait_idle(250 * 60);
+        if (agent.measured_count != 240) begin
+            fail($sformatf("write stream completed %0d of 240 lines", agent.measured_count));
+        end else begin
+            line_cycles = real'(agent.measured_last - agent.measured_first) / 239.0;
+            $display("FIGURE write_line_cycles %0.2f", line_cycles);
+            if ($rtoi(line_cycles * 100.0 + 0.5) > 2500) begin
+                fail($sformatf("counter-hit writes are accepted one per %0.2f cycles, over 25", line_cycles));
+            end
+        end
     endtask
 
     // A key load raised on an idle channel while a request is offered, with req_valid rising
@@ -1112,6 +1171,7 @@ module mee_channel_tb;
             "reset_min": run_reset_min();
             "ring": run_ring();
             "random": run_random();
+            "write_stream": run_write_stream();
             default: fail($sformatf("unknown test %s", test));
         endcase
 

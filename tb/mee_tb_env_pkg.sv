@@ -988,6 +988,17 @@ package mee_tb_env_pkg;
       hold_previous = hold;
     endfunction
 
+    // Writes (refused or not) and reads accepted and not yet answered
+    function int writes_outstanding();
+      int count = 0;
+      foreach (ct_q[i]) begin
+        if (ct_q[i].kind != CT_COUNTER) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
     function void check_request();
       bit ready = (req_ready === 1'b1);
       if (req_ready !== 1'b0 && req_ready !== 1'b1) begin
@@ -1012,6 +1023,13 @@ package mee_tb_env_pkg;
         end
         if (cycle == last_accept_cycle + 1) begin
           error("req_ready high in the cycle after an acceptance");
+        end
+        // A buffer slot is free again once its line's last beat has left
+        if (writes_outstanding() >= BUFFER_LINES) begin
+          error($sformatf("req_ready high with %0d writes in the write buffer", writes_outstanding()));
+        end
+        if (pt_q.size() >= BUFFER_LINES) begin
+          error($sformatf("req_ready high with %0d reads in the read buffer", pt_q.size()));
         end
         // The check is made on the offer of the cycle before, so a held offer must see it
         if (offer_held && drv_req_op == OP_READ && write_pending(drv_req_addr)) begin

@@ -32,6 +32,9 @@ package mee_tb_pkg;
   // Counter-hit data pads are due within this many cycles of acceptance
   localparam int PAD_BOUND = 32;
 
+  // Lines that the read buffer and the write buffer each hold
+  localparam int BUFFER_LINES = 4;
+
   typedef logic [10:0][127:0] round_keys_t;
   typedef logic [639:0] burst_t;
 

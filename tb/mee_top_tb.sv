@@ -932,18 +932,18 @@ module mee_top_tb;
         @(negedge clk);
         test_mode = 1'b1;
 
-        // Entry holds the core reset for 32 cycles. The internal test mode then holds the
-        // synchronizers released, 34 edges after test_mode rises or 35 after a metastable
+        // Entry holds the core reset for 256 cycles. The internal test mode then holds the
+        // synchronizers released, 258 edges after test_mode rises or 259 after a metastable
         // first sample, and wr_ready follows the core domain out of reset.
-        for (int edges = 1; edges <= 60; edges++) begin
+        for (int edges = 1; edges <= 280; edges++) begin
             @(negedge clk);
             if (req_ready !== 8'h00 || ctr_valid !== 8'h00 || pt_valid !== 8'h00 || ct_valid !== 8'h00) begin
                 fail($sformatf("req_ready or a valid high %0d clk edges into test mode", edges));
             end
-            if (edges <= 33 && wr_ready !== 8'h00) begin
+            if (edges <= 257 && wr_ready !== 8'h00) begin
                 fail($sformatf("wr_ready %b after %0d clk edges of test entry", wr_ready, edges));
             end
-            if (edges >= 35 && wr_ready !== 8'hff) begin
+            if (edges >= 259 && wr_ready !== 8'hff) begin
                 fail($sformatf("wr_ready %b %0d clk edges after test_mode rose", wr_ready, edges));
             end
         end
@@ -1040,6 +1040,64 @@ module mee_top_tb;
         wait_all_idle(3000);
     endtask
 
+    // Test entry in mid-traffic, just after plaintext has left and with a data-key word
+    // written for a later load. Once the internal test mode is up, the plaintext port
+    // must be clear in every channel.
+    task automatic run_entry_wipe();
+        logic [2047:0] plaintext;
+        traffic_gap = 4;
+        traffic_on = 1;
+        cycles(400);
+        host.write(4'd0, REG_KEY + 8'($urandom_range(3)), $urandom);
+        while (pt_valid == 8'h00) begin
+            @(negedge clk);
+        end
+        cycles($urandom_range(3));
+        @(negedge clk);
+        traffic_on = 0;
+        traffic_gap = 20;
+        for (int c = 0; c < CHANNELS; c++) begin
+            agents[c].quiet_checks = 0;
+            agents[c].reset_assert();
+        end
+        for (int n = 0; n < 9; n++) begin
+            host.forget(4'(n));
+        end
+        test_mode = 1'b1;
+        for (int edges = 1; edges <= 270; edges++) begin
+            @(negedge clk);
+            if (req_ready !== 8'h00 || ctr_valid !== 8'h00 || pt_valid !== 8'h00 || ct_valid !== 8'h00) begin
+                fail($sformatf("req_ready or a valid high %0d clk edges into test mode", edges));
+            end
+        end
+        if (wr_ready !== 8'hff) begin
+            fail($sformatf("wr_ready %b 270 clk edges after test_mode rose", wr_ready));
+        end
+        plaintext = pt_data;
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (plaintext[256 * c +: 256] !== '0) begin
+                fail($sformatf("channel %0d keeps plaintext %h on pt_data in test mode", c, plaintext[256 * c +: 256]));
+            end
+        end
+
+        // Leave test mode without a shift, then both resets and a new key load
+        @(negedge clk);
+        test_mode = 1'b0;
+        host.reset_assert();
+        ring_rst_n = 1'b0;
+        core_reset(6);
+        #(ring_period * 4.0);
+        void'(host.post_read(4'd0, REG_ID, ID_VALUE, 32'hffffffff));
+        ring_rst_n = 1'b1;
+        host.reset_release();
+        check_cleared(32'hffffffff);
+        load_keys(random_key(), random64());
+        traffic_on = 1;
+        cycles(400);
+        traffic_on = 0;
+        wait_all_idle(3000);
+    endtask
+
     // scan_en high and low again with the functional clocks stopped and shift_run low
     task automatic scan_enable_pulse(int frames);
         clocks_on = 0;
@@ -1074,7 +1132,7 @@ module mee_top_tb;
         clear_counts();
         @(negedge clk);
         test_mode = 1'b1;
-        cycles(60);
+        cycles(280);
         for (int c = 0; c < CHANNELS; c++) begin
             agents[c].reset_release();
         end
@@ -1176,6 +1234,99 @@ module mee_top_tb;
         clear_counts();
         read_register(4'd0, REG_EVENT_HEAD, 32'h0, 32'hffffffff, value);
         check_counters();
+    endtask
+
+    // Ring reset with clk stopped low, leaving clk stopped 6 to 10 ring_clk cycles after release
+    task automatic ring_reset_clock_stopped();
+        core_clock_on = 0;
+        #(5.0);
+        #(ring_period * ($urandom_range(90, 10) / 100.0));
+        ring_rst_n = 1'b0;
+        host.reset_assert();
+        #(ring_period * $urandom_range(8, 4));
+        ring_rst_n = 1'b1;
+        host.reset_release();
+        ring_cycles($urandom_range(10, 6));
+    endtask
+
+    // Ring resets while clk is stopped, after an odd and an even number of node-0 writes.
+    // Neither repeats the last write (an event pop, then a counter clear). A read posted
+    // after clk has run three edges since the reset, with clk stopped again, is fetched.
+    task automatic run_ring_reset_stop();
+        logic [31:0] value;
+        int c = $urandom_range(CHANNELS - 1);
+        logic [33:0] lines [6];
+
+        // Six events in the log, then a pop as the first or second write since a ring reset
+        read_register(4'd0, REG_EVENT_HEAD, 32'h0, 32'hffffffff, value);
+        for (int writes = 1; writes <= 2; writes++) begin
+            ring_reset($urandom_range(8, 4), 4'd0);
+            for (int i = 0; i < 6; i++) begin
+                lines[i] = line_of(traffic_base[c], 8 * writes + i);
+                void'(agents[c].push(OP_BAD, lines[i]));
+            end
+            wait_all_idle(3000);
+            cycles(20);
+            if (writes == 2) begin
+                host.write(4'd0, REG_ID, $urandom);
+            end
+            host.write(4'd0, REG_EVENT_POP, $urandom);
+            ring_cycles(4);
+
+            ring_reset_clock_stopped();
+            core_clock_on = 1;
+            cycles(20);
+
+            // Five entries left
+            for (int i = 1; i < 6; i++) begin
+                void'(host.post_read(4'd0, REG_EVENT_HEAD, {1'b1, 1'b0, 3'(c), EVT_BAD_OP, 21'h0, lines[i][33:32]},
+                                     32'hffffffff));
+                void'(host.post_read(4'd0, REG_EVENT_ADDR, lines[i][31:0], 32'hffffffff));
+                host.write(4'd0, REG_EVENT_POP, $urandom);
+            end
+            read_register(4'd0, REG_EVENT_HEAD, 32'h0, 32'hffffffff, value);
+        end
+
+        // A counter clear as the only write since a ring reset, then traffic
+        ring_reset($urandom_range(8, 4), 4'd0);
+        host.write(4'd0, REG_CLEAR, $urandom);
+        clear_counts();
+        traffic_on = 1;
+        cycles(300);
+        traffic_on = 0;
+        wait_all_idle(3000);
+        cycles(20);
+        ring_reset_clock_stopped();
+        core_clock_on = 1;
+        cycles(20);
+        check_counters();
+
+        // An odd number of node-0 reads since a ring reset. Three clk edges end the core
+        // side's view of the next ring reset, so a read posted after them is fetched once
+        // clk runs again.
+        ring_reset($urandom_range(8, 4), 4'd0);
+        while (host.busy()) begin
+            @(posedge ring_clk);
+        end
+        if (host.read_packets[0] % 2 == 0) begin
+            void'(host.post_read(4'd0, REG_ID, ID_VALUE, 32'hffffffff));
+        end
+        while (host.busy()) begin
+            @(posedge ring_clk);
+        end
+        ring_cycles(6);
+        ring_reset_clock_stopped();
+        core_clock_on = 1;
+        repeat (3) begin
+            @(posedge clk);
+        end
+        core_clock_on = 0;
+        ring_cycles(3);
+        host.wait_packet(host.post_read(4'd0, REG_ID, ID_VALUE, 32'hffffffff));
+        ring_cycles($urandom_range(6, 2));
+        core_clock_on = 1;
+        ring_cycles(6);
+        read_register(4'd0, REG_ID, ID_VALUE, 32'hffffffff, value);
     endtask
 
     // An event offered in each of 24 cycles around a pop of a full log. Whether it is dropped
@@ -1303,9 +1454,11 @@ module mee_top_tb;
                 "channels": run_channels();
                 "reset": run_reset();
                 "test_mode": run_test_mode();
+                "entry_wipe": run_entry_wipe();
                 "scan_pause": run_scan_pause();
                 "clock_stop": run_clock_stop();
                 "log_pop": run_log_pop();
+                "ring_reset_stop": run_ring_reset_stop();
                 default: fail($sformatf("unknown test %s", test));
             endcase
 

@@ -286,11 +286,15 @@ module tb_datapath;
             rd_valid <= 1'b0;
         end
 
-        // Pads, each side in its own line order
+        // Pads, each side in its own line order. As in the pad FIFO, the next
+        // write line's pads come two cycles after a release at the earliest.
+        if (wpad_state == 2) begin
+            wpad_state = 0;
+        end
         if (wpad_state == 1 && wpad_done) begin
             wpad_data_valid <= 1'b0;
             wpad_mac_valid <= 1'b0;
-            wpad_state = 0;
+            wpad_state = 2;
         end
         if (wpad_state == 0 && write_pads.size() > 0 && cycle >= write_pads[0].transfer_cycle + 20) begin
             wpad_current = write_pads.pop_front();

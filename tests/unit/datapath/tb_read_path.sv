@@ -279,15 +279,16 @@ module tb_read_path;
             end
         end
 
-        // Credit counts lines from their transfer until their last beat
-        if (rd_room !== (transferred - completed < 4)) begin
+        // Credit counts lines from their transfer until their last beat, and
+        // a fourth line in transfer now
+        if (rd_room !== ((transferred - completed < 4) && !(line_valid && line_ready && transferred - completed == 3))) begin
             error($sformatf("rd_room %b with %0d lines held", rd_room, transferred - completed));
         end
         if (!rd_room) begin
             room_low_cycles++;
         end
-        if (line_ready !== rd_room) begin
-            error("line_ready differs from rd_room");
+        if (line_ready !== (transferred - completed < 4)) begin
+            error("line_ready wrong");
         end
         if (read_idle && (transferred - completed > 0 || (beats_sent + 1) / 2 > completed)) begin
             error("read_idle with work inside");

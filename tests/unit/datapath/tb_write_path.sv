@@ -317,14 +317,15 @@ module tb_write_path;
             end
         end
 
-        // Credit counts lines from their transfer until their last beat
-        if (wr_room !== (transferred - sent < 4)) begin
+        // Credit counts lines from their transfer until their last beat, and
+        // a fourth line in transfer now
+        if (wr_room !== ((transferred - sent < 4) && !(line_valid && line_ready && transferred - sent == 3))) begin
             error($sformatf("wr_room %b with %0d lines held", wr_room, transferred - sent));
         end
         if (!wr_room) begin
             room_low_cycles++;
         end
-        if (line_ready !== (wr_room && !wb_valid)) begin
+        if (line_ready !== ((transferred - sent < 4) && !wb_valid)) begin
             error("line_ready wrong");
         end
         if (write_idle && (transferred - sent > 0 || (beats_taken + 1) / 2 > sent)) begin
@@ -409,13 +410,18 @@ module tb_write_path;
             wr_fill <= 1'b1;
         end
 
-        // Pads, one line staged at a time in line order
-        if (pad_state == 2 && wpad_done) begin
-            wpad_data_valid <= 1'b0;
-            wpad_mac_valid <= 1'b0;
+        // Pads, one line staged at a time in line order. As in the pad FIFO,
+        // released pads keep their values for one cycle, and the next line's
+        // pads come two cycles after the release at the earliest.
+        if (pad_state == 3) begin
             wpad_mac <= {random64(), random64()};
             wpad_data <= random512();
             pad_state = 0;
+        end
+        if (pad_state == 2 && wpad_done) begin
+            wpad_data_valid <= 1'b0;
+            wpad_mac_valid <= 1'b0;
+            pad_state = 3;
         end
         if (pad_state == 1) begin
             pad_wait--;

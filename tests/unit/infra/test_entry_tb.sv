@@ -1,4 +1,4 @@
-// Test entry: the core reset is held for at least 32 clk cycles after
+// Test entry: the core reset is held for at least 256 clk cycles after
 // test_mode rises, then the internal test mode rises; it falls with test_mode.
 `timescale 1ns / 1ps
 
@@ -63,7 +63,7 @@ module test_entry_tb;
         end
         wait (test_mode_internal === 1'b1);
         checks++;
-        if (reset_cycles < 32) begin
+        if (reset_cycles < 256) begin
             fail($sformatf("core reset held for %0d cycles", reset_cycles));
         end
         if (hold_cycles < min_cycles || hold_cycles > max_cycles) begin
@@ -98,7 +98,7 @@ module test_entry_tb;
 
         // Entries and exits at random offsets, with capture cycles between
         repeat (20) begin
-            enter(32, 40);
+            enter(256, 264);
             repeat ($urandom_range(50, 1)) @(posedge clk);
             leave();
             repeat ($urandom_range(10, 1)) @(posedge clk);
@@ -107,7 +107,7 @@ module test_entry_tb;
         // A test_mode pulse shorter than the clear never reaches test mode
         repeat (10) begin
             test_mode = 1'b1;
-            repeat ($urandom_range(30, 1)) begin
+            repeat ($urandom_range(250, 1)) begin
                 @(posedge clk);
                 checks++;
                 if (test_mode_internal) fail("short test_mode pulse reached test mode");
@@ -117,7 +117,7 @@ module test_entry_tb;
         end
 
         // Clock stopped across an exit and a new entry: the clear restarts
-        enter(32, 40);
+        enter(256, 264);
         clk_enable = 1'b0;
         #20.0;
         leave();
@@ -130,7 +130,7 @@ module test_entry_tb;
         reset_cycles = 0;
         hold_cycles = 0;
         wait (test_mode_internal === 1'b1);
-        if (reset_cycles < 32) fail($sformatf("core reset held for %0d cycles", reset_cycles));
+        if (reset_cycles < 256) fail($sformatf("core reset held for %0d cycles", reset_cycles));
         leave();
 
         $display("test_entry_tb: %0d checks", checks);

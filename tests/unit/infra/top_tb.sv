@@ -406,9 +406,9 @@ module top_tb;
         channel_reset_cycles = 0;
         @(negedge clk);
         test_mode = 1'b1;
-        repeat (40) @(negedge clk);
+        repeat (264) @(negedge clk);
         checks++;
-        if (channel_reset_cycles < 32) fail($sformatf("channel reset held %0d cycles", channel_reset_cycles));
+        if (channel_reset_cycles < 256) fail($sformatf("channel reset held %0d cycles", channel_reset_cycles));
         expect_equal("internal test mode", dut.test_mode_internal, 1'b1);
         for (int c = 0; c < CHANNELS; c++) begin
             expect_equal("channel test mode", probe_test_mode[c], 1'b1);
