@@ -369,3 +369,23 @@ tree, global routing or a GDS.
      -
      -
      - :doc:`26_top_run38`
+   * - 39
+     - channel
+     - ``make gds`` at commit 95122d3 (the four RTL mends, findings R35 to R38) from an empty folder; detailed route running at the end of its record
+     - -1.4 (placement); -7.4 (clock stage); -52.9 (global route after repair)
+     -
+     - -32.3 at FF (clock stage); +5.0 at FF (shift hold stage); -3.8 at FF (global route, 261 buffers)
+     - 0
+     -
+     -
+     - :doc:`27_run39`
+   * - 39, top
+     - top
+     - ``make top-hold`` on run 39's clock-stage channel views, with the event log's centre stage (commit 61e6d05) placed for the first time
+     - +48.1 (placement)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`27_run39`

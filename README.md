@@ -29,7 +29,21 @@ picture of a routed top is given yet.
 
 **The design is not signed off.** Only `signoff run`'s SIGNOFF PASS signs a
 level off, and neither level has it. Every miss is in `signoff/pending` with
-its figure.
+its figure, each row keyed to the sign-off items that it names.
+
+- The RTL changed at commit 95122d3, after both levels had been laid out, to
+  mend four defects (findings R35 to R38, the RTL freeze section below).
+  Every layout figure in this README and in `signoff/pending` is of the RTL
+  before that commit, and no layout of the current RTL has been signed off.
+  Run 39 (`runs/27_run39.rst`) builds the channel from the current RTL by
+  `make gds LEVEL=mee_channel` and the top by `make` on that channel's
+  clock-stage views. When this was written the channel had reached its
+  detailed route (clock stage -7.4 ps of setup at SS and -32.3 ps of hold at
+  FF after repair; global route -52.9 ps and -3.8 ps after repair, run 37
+  -44.9 ps and -2.8 ps, with no overflow), and the top had been placed with
+  the event log's centre stage (+48.1 ps of setup at SS, run 38 +1.3 ps).
+  Neither level has reached sign-off, so `signoff/pending`'s narrowed rows
+  have not been run against a layout yet.
 
 - `mee_channel`, run 37 (built by `make gds` from synthesis; its final
   database is the third ECO round's, commit b1a787a, and `make gds` at commit
@@ -83,7 +97,7 @@ built from; `runs/runs.rst` has one row a run and a record for each.
 |---|---|---|---|
 | setup at SS (0.63 V, 100 C), 5% OCV, 30 ps | slack >= 0 | channel -26.2 ps on 31 of 24,059 endpoints (sign-off); top -175.8 ps on 3,774 of 13,377 (sign-off); run 37's top -93.5 ps at global route (flow, top's own event paths) | channel run 37, b1a787a (recorded at 23d21dd); top runs 22 and 37 |
 | hold at FF, 8 ps | slack >= 0 | channel +4.5 ps (+6.3 ps at registers, shift +6.4 ps); top -48.6 ps in func, output hold -23.7 ps, shift -73.4 ps (-78.9 ps at SS); run 37's top -0.3 ps at global route after repair, shift +15.0 ps at FF after its hold stage | channel run 37, b1a787a; top runs 22 and 37 |
-| throughput | 1 line per 25 cycles | 25 cycles a line, counter-hit pads within 29 cycles (limit 32) | channel run 37's sign-off bench |
+| throughput | 1 line per 25 cycles | 25 cycles a line for the mixed workload and 25.00 for a stream of counter-hit writes, counter-hit pads within 29 cycles (limit 32) | channel bench at commit 95122d3 |
 | power and IR, functional peak | 1.0% in a channel, 1.4% at the top | channel 69.88 mW, 0.695% (`doc/images/ir_func_channel_run37.png`); top 1.85% on VDD, 1.48% on VSS by `make spread-ir` (sign-off's check 1.80% and 1.48%) | channel run 37; top run 22 |
 | IR, worst shift window | same shares at 1.25 times the window's power | channel 0.193%; top 0.323% on VDD, 0.280% on VSS | runs 18 and 22 (`make shift-ir`) |
 | clock trees | spread at most 100 ps at SS and FF; insertion at most 450 ps in a channel, 1,100 ps for the top's clk and ring_clk | channel clk 363.2 ps of mean insertion at SS, spread 59.7 ps at SS and 57.1 ps at FF, clock-pin slew 27.1 ps; top clk 1,035 ps and ring_clk 1,055 ps, spread 159.3 ps at SS; run 37's top clock stage targeted 845.2 ps at SS, with its event stages and event log 178 ps apart at global route | channel run 37 (sign-off and `make final-checks`); top runs 22 and 37 |
@@ -91,7 +105,7 @@ built from; `runs/runs.rst` has one row a run and a record for each.
 | outline | channel die at most 39,570 um² (3:1, long side north), top at most 428,600 um² | channel 342.36 x 115.56 um (39,563 um²), 57.2% utilization; top 2,799.58 x 153.09 um (428,587 um² as frozen) | run 37; run 22 |
 | DRC, LVS | clean | channel DRC and LVS pass; top LVS and DRC pass (run 22) | channel run 37; top run 22 |
 | scan | 16 chains a channel, 4 at the top, every chain shifts | all 132 chains shift through both levels' final netlists (load, capture, unload) | runs 18 and 22 (`make final-shift-sim`) |
-| coverage and mutants | sign-off's bars | channel 99.83% of lines, 99.87% of branches, 29 of 30 mutants (19 of 20 in control logic); top 99.86% of lines, 29 of 30 and 19 of 20, survivors 14 and 105 in the phase generator listed with their reasons | channel run 37's sign-off; top `runs/19_top_bench_cases.rst` |
+| coverage and mutants | sign-off's bars | channel 99.83% of lines, 99.869% of branches, 28 of 30 mutants (19 of 20 in control logic), survivors 22, 23 and 105; top 99.865% of lines, 99.89% of branches, 29 of 30 and 19 of 20, survivors 14 and 107; each survivor listed with its reason in `tb/README` | sign-off's coverage and mutant checks at commit 95122d3 |
 | SLVT share | at most 25% of cells | channel 3.3% (3,551 of 106,841 cells, `make final-checks`), top 14.3% | channel run 37; top run 22 |
 
 Placed cells in all: 8 x 106,848 + 54,189 = 908,973 (channel run 37, top run 22), against the requirements' estimate of
@@ -115,8 +129,8 @@ models. The ASAP7 platform files are read where `$FLOW_HOME` puts them.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed`; 14 passed, 0 failed in 1,081 s (18 minutes) from a clean clone of commit 61e6d05 with an empty HOME, at low priority beside run 38's top detailed route (1,259 s at commit 4517e58 beside the same route; 1,491 s at commit 9425b11 with the machine to itself). The top's synthesis and early sign-off, started first, make the longest chain |
-| `make ci` | model tests, four-state reset check, signoff's design, bench and coverage checks of both levels, the mutants of both levels, the channel through placement with its early sign-off, floorplan and scan-rule checks, and the top's synthesis with its early sign-off |
+| `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed`; 15 passed, 0 failed in 1,113 s (19 minutes) from a clean clone of commit 95122d3 with an empty HOME, at low priority beside run 39's channel routing stage. The top's synthesis and early sign-off, started first, make the longest chain |
+| `make ci` | model tests, four-state reset check, signoff's design, bench and coverage checks of both levels, the mutants of both levels, the channel through placement with its early sign-off, floorplan and scan-rule checks, the top's synthesis with its early sign-off, and the test-entry wipe bench `tests/unit/entry_wipe` |
 | `make place LEVEL=mee_channel` | the channel through synthesis, floorplan, scan swap, grid and placement with stitching |
 | `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, three ECO rounds on the routed database (two of timing repair with a route of the changed nets, one of threshold-voltage swaps with no wire changed), fill and GDS (run 37: about 1 h 45 min to the routing stage's detailed route, 3 h 0 min for that route, 1 h 50 min and 2 h 45 min for the two ECO routes; the same build as run 38 on a faster machine: 1 h 0 min to the detailed route, 1 h 38 min for it) |
 | `make abstract top-synth ... top-final top-gds` | the top on the channel's views (LEF and Liberty of each corner from the final database, each in a session of its own) |
@@ -130,6 +144,12 @@ models. The ASAP7 platform files are read where `$FLOW_HOME` puts them.
 Make `build/` a link to a folder under `/var/cache` before building; every
 stage reruns only when the content of its inputs changes.
 
+Two flow trials that the layouts do not use are kept as patches, outside the
+build and CI: `runs/trials/eco_trunk_split.patch`, run 37's fourth ECO round
+(splits of the hold-buffer chains after the input ports), applies at commit
+db2d5fe, and `runs/trials/leaf_clock_gates.patch`, the channel's leaf clock
+gate trial, applies at commit 9742d38.
+
 Where sign-off cannot serve the design, the pending row's reason starts with
 `tool:` and a project script stands in; today no row does. The top's `ir`
 row keeps sign-off's figure beside `make spread-ir`'s, which loads each
@@ -138,19 +158,20 @@ channel by its own power map (finding R19).
 ## RTL freeze
 
 Commit 800dd65. The channel's pin order, `flow/mee_channel.pins`, is frozen at
-the same commit. Three RTL changes have been made since, each for a report:
-commit dd2400b registers the channel's idle status bit on `clk` before the
-ring node's synchronizer (sign-off's crossings check of run 15), and commit
-18f180d builds the counter cache's fill enable from two kept nets, since run
-32's clock stage read 395 ps from `wr_valid` against about 350 ps that the
-port's budget leaves; the function is unchanged. Commit 61e6d05 adds a second
-register stage of each channel's events at the top's centre, ahead of the
-event log only, since run 38's global route read -134.8 ps at SS from a far
-event stage into the log's capture (finding R34); the log then takes every
-channel's events one cycle later, which the interface leaves open, and the
-top's bench, coverage and mutant runs pass on it (CI, 14 passed, 0 failed in
-1,081 s from a clean clone of that commit with an empty HOME). No top with
-this stage has been placed or routed yet.
+the same commit. The RTL has changed since, each time for a report, with no
+port or pin changed:
+
+| commit | change | reason |
+|---|---|---|
+| dd2400b | the channel's idle status bit is registered on `clk` before the ring node's synchronizer | sign-off's crossings check of run 15 |
+| 18f180d | the counter cache's fill enable is built from two kept nets, with the same function | run 32's clock stage read 395 ps from `wr_valid` against about 350 ps that the port's budget leaves |
+| 61e6d05 | a second register stage of each channel's events at the top's centre, ahead of the event log only, so the log takes every channel's events one cycle later | run 38's global route read -134.8 ps at SS from a far event stage into the log's capture (finding R34) |
+| 95122d3 | the write and read paths' room flags count the line taken in the same cycle; the write path releases its staged pads with the first beat; the ring head's core side follows a ring reset for one more `clk` edge; test entry loads zeros into every register and pad SRAM entry that can hold plaintext, a pad or a value made from `K` or `H`, and holds the core reset for 256 cycles instead of 32 | four defects reproduced in simulation (findings R35 to R38): a refused write could overwrite a waiting write's data, writes streamed at 26 cycles a line, a ring reset with `clk` stopped repeated the last node-0 write, and test entry left secrets where scan could read them |
+
+Each of the four mends has a bench case that fails on the RTL before it and
+passes after it (the record of run 39). The layouts of runs 37 and 38, and
+every layout figure in the tables above, are of the RTL before the last
+change; the status above says how far the layout of the current RTL has got.
 
 ## Documents
 
