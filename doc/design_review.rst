@@ -1092,3 +1092,11 @@ before the mend and passes after it (the record of run 39).
        which reads every secret-holding register and SRAM entry once the
        internal test mode is up: nonzero values before the mend, none after
        (three seeds)
+   * - R39
+     - New. With the event log's centre stage placed (run 39's top, on
+       clock-stage channel views), the clock stage's hold repair met 6,033
+       endpoints under its margin, worst at the log's capture registers'
+       scan inputs, and stopped at the buffer limit.
+     - run 39's top: clock stage -97.1 ps before repair, -63.1 ps at FF after
+       4,744 buffers (run 38: +14.8 ps with 1,165); setup +4.7 ps at SS; not
+       read further, open

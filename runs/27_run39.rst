@@ -131,7 +131,18 @@ record was written, so the routed, ECO and sign-off figures are not here.
 The top is ``make top-hold CHANNEL_OUT=build/ch39 TOP_OUT=build/t39
 ABSTRACT_SOURCE=cts``, on the channel's clock-stage views, with the event
 log's centre stage of commit 61e6d05 placed for the first time. Placement
-read +48.1 ps of setup at SS (run 38: +1.3 ps). Its clock stage was running
-when this was written. The top cannot be routed beside the channel's
+read +48.1 ps of setup at SS (run 38: +1.3 ps). The clock stage repaired
+setup from -49.9 ps (event stage 7's ``evt_valid_out``) to +4.7 ps at SS
+(run 38: -41.0 ps on the controller's ``rd_data`` pins, on routing-stage
+views). Its hold repair found 6,033 endpoints under the margin, worst -97.1 ps
+at the event log's capture registers' scan inputs (``capture_addr[4][27]``),
+and stopped at the buffer limit (RSZ-0060) after 4,744 buffers with -69.3 ps
+at SS and -63.1 ps at FF left, worst at ``capture_addr[6][23]``'s scan
+input (run 38: +14.8 ps at FF with 1,165 buffers). The flow's functional
+constraints leave ``scan_en`` free, so these are chain links into the log's
+capture registers timed on the functional clocks; why the centre stage's
+placement made them so much worse was not read before this record. The
+shift hold stage then read +15.0 ps at FF (1,679 buffers) and +37.3 ps at
+SS. This is a new finding (R39), open. The top cannot be routed beside the channel's
 detailed route in this machine's memory, and a top on clock-stage views is
 not the one that is signed off.

@@ -382,9 +382,9 @@ tree, global routing or a GDS.
    * - 39, top
      - top
      - ``make top-hold`` on run 39's clock-stage channel views, with the event log's centre stage (commit 61e6d05) placed for the first time
-     - +48.1 (placement)
+     - +48.1 (placement); +4.7 (clock stage)
      -
-     -
+     - -63.1 at FF (clock stage, stopped at the buffer limit after 4,744 buffers, the event log's capture scan inputs); shift +15.0 at FF (1,679 buffers)
      -
      -
      -

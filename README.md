@@ -33,7 +33,7 @@ its figure, each row keyed to the sign-off items that it names.
 
 - The RTL changed at commit 95122d3, after both levels had been laid out, to
   mend four defects (findings R35 to R38, the RTL freeze section below).
-  Every layout figure in this README and in `signoff/pending` is of the RTL
+  Every other layout figure in this README and in `signoff/pending` is of the RTL
   before that commit, and no layout of the current RTL has been signed off.
   Run 39 (`runs/27_run39.rst`) builds the channel from the current RTL by
   `make gds LEVEL=mee_channel` and the top by `make` on that channel's
