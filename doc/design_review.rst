@@ -1096,7 +1096,9 @@ before the mend and passes after it (the record of run 39).
      - New. With the event log's centre stage placed (run 39's top, on
        clock-stage channel views), the clock stage's hold repair met 6,033
        endpoints under its margin, worst at the log's capture registers'
-       scan inputs, and stopped at the buffer limit.
+       scan inputs, and stopped at the buffer limit. The centre stage's
+       registers are clocked 146 ps ahead of the log's capture registers
+       (820.4 against 966.2 ps at SS), and the chain joins them.
      - run 39's top: clock stage -97.1 ps before repair, -63.1 ps at FF after
        4,744 buffers (run 38: +14.8 ps with 1,165); setup +4.7 ps at SS; not
        read further, open

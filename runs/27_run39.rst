@@ -140,8 +140,14 @@ and stopped at the buffer limit (RSZ-0060) after 4,744 buffers with -69.3 ps
 at SS and -63.1 ps at FF left, worst at ``capture_addr[6][23]``'s scan
 input (run 38: +14.8 ps at FF with 1,165 buffers). The flow's functional
 constraints leave ``scan_en`` free, so these are chain links into the log's
-capture registers timed on the functional clocks; why the centre stage's
-placement made them so much worse was not read before this record. The
+capture registers timed on the functional clocks. The worst path in the
+stage's report (``cts_paths.txt``) runs from the centre stage's
+``log_code[27]``, clocked at 820.4 ps at SS, through one hold buffer into
+``capture_addr[6][23]``'s scan input, clocked at 966.2 ps: the centre stage
+sits 146 ps earlier on the tree than the log that it feeds, and the chain
+joins them. The same report shows functional hold paths from the far event
+stages into the counters. The tree's placement of the centre stage was not
+read further. The
 shift hold stage then read +15.0 ps at FF (1,679 buffers) and +37.3 ps at
 SS. This is a new finding (R39), open. The top cannot be routed beside the channel's
 detailed route in this machine's memory, and a top on clock-stage views is
