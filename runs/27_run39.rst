@@ -125,8 +125,44 @@ before the mends):
 The worst setup endpoints at the clock stage and at global route are the
 counter cache's ``wb_data`` and the intake's read-after-write table, as in
 run 37; the new reset gates on the write-data port register do not show
-among them. The detailed route started at 02:00 and had not ended when this
-record was written, so the routed, ECO and sign-off figures are not here.
+among them. The detailed route took 1 h 0 min at eight threads (peak
+37.6 GB) and ended with no violations and 837,773 um of wire (run 36:
+863,647 um). ``make route`` stops there, and ``make gds`` was started on the
+routed database afterwards.
+
+On the ECO stage's extraction the routed channel reads -86.6 ps of setup at
+SS (total -5.29 ns) and +0.6 ps of hold at FF (runs 37 and 38: -79.4 ps and
+-5.0 ps), worst at the read path's ``beat_data[277]`` behind ``rd_data``.
+The first ECO round's functional session resized 595 cells, added 16
+buffers and 294 hold buffers, and estimates -22.3 ps after them; its
+shift session and route had not ended when this record was written.
+
+Sign-off of the routed database
+-------------------------------
+
+With the pending rows narrowed to the items that they name, sign-off's slack,
+clocks and electrical checks were run on the routed database before the ECO
+rounds (``signoff run signoff/mee_channel.toml -D channel=build/ch39s
+--only slack,clocks,electrical``, where ``build/ch39s`` links ``final.odb``
+to the routing stage's database). It is not the database that the flow
+signs off, which is the third ECO round's:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed, 437 s
+           fail slew/func/SS: 5 pins over; worst _6651_/A2 0.345 ns (at most 0.32), _6647_/A2 0.345 ns (at most 0.32)
+           fail slew/shift/SS: 5 pins over; the same pins
+           fail slew/capture/SS: 5 pins over; the same pins
+   OPEN  slack        55 of 57 items passed, 438 s
+           fail setup/func/SS: -0.090305 ns (at least 0), rd_data[277] to u_datapath.u_read_path/beat_data[277]$_DFF_P_/D; 397 of 24073 endpoints miss, by 6.612 ns in all
+           fail setup/capture/SS: -0.090305 ns, the same path; 397 of 24066 endpoints miss
+
+Every other slack item passes under the narrowed rows, among them hold at FF
+in func (+0.6 ps) and in shift (+1.3 ps). The slew misses are not on the
+pending list, so on this database they fail sign-off; the ECO rounds'
+repair has not yet run on them. The clocks check had not ended when this
+record was written. No sign-off of the top was run in this session, because
+no top of run 39 was routed.
 
 The top is ``make top-hold CHANNEL_OUT=build/ch39 TOP_OUT=build/t39
 ABSTRACT_SOURCE=cts``, on the channel's clock-stage views, with the event

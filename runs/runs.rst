@@ -371,12 +371,12 @@ tree, global routing or a GDS.
      - :doc:`26_top_run38`
    * - 39
      - channel
-     - ``make gds`` at commit 95122d3 (the four RTL mends, findings R35 to R38) from an empty folder; detailed route running at the end of its record
-     - -1.4 (placement); -7.4 (clock stage); -52.9 (global route after repair)
-     -
-     - -32.3 at FF (clock stage); +5.0 at FF (shift hold stage); -3.8 at FF (global route, 261 buffers)
+     - ``make route`` and then ``make gds`` at commit 95122d3 (the four RTL mends, findings R35 to R38) from an empty folder; detailed route 1 h 0 min with no violations; first ECO round running at the end of its record; sign-off's slack, clocks and electrical checks on the routed database
+     - -1.4 (placement); -7.4 (clock stage); -52.9 (global route after repair); -86.6 (routed, ECO stage's extraction); -90.3 by sign-off (397 endpoints)
+     - -5.29 (routed); -6.61 by sign-off
+     - -32.3 at FF (clock stage); +5.0 at FF (shift hold stage); -3.8 at FF (global route, 261 buffers); +0.6 at FF (routed, by sign-off too)
      - 0
-     -
+     - 0 (router)
      -
      - :doc:`27_run39`
    * - 39, top

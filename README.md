@@ -37,13 +37,17 @@ its figure, each row keyed to the sign-off items that it names.
   before that commit, and no layout of the current RTL has been signed off.
   Run 39 (`runs/27_run39.rst`) builds the channel from the current RTL by
   `make gds LEVEL=mee_channel` and the top by `make` on that channel's
-  clock-stage views. When this was written the channel had reached its
-  detailed route (clock stage -7.4 ps of setup at SS and -32.3 ps of hold at
-  FF after repair; global route -52.9 ps and -3.8 ps after repair, run 37
-  -44.9 ps and -2.8 ps, with no overflow), and the top had been placed with
-  the event log's centre stage (+48.1 ps of setup at SS, run 38 +1.3 ps).
-  Neither level has reached sign-off, so `signoff/pending`'s narrowed rows
-  have not been run against a layout yet.
+  clock-stage views. When this was written the channel had been routed with
+  no violations and its first ECO round was running. Sign-off's slack,
+  clocks and electrical checks on the routed database before the ECO rounds,
+  with the narrowed pending rows, read setup -90.3 ps at SS in func and
+  capture (397 endpoints, open under their rows), every hold item passing
+  (+0.6 ps at FF), and slew over 320 ps on 5 pins at SS in every mode
+  (0.345 ns), which is not pending and fails. The top had passed its clock
+  stage on the channel's clock-stage views with setup +4.7 ps at SS, but its
+  hold repair stopped at the buffer limit with -63.1 ps at FF on the event
+  log's capture scan inputs (finding R39). No top of run 39 was routed or
+  signed off.
 
 - `mee_channel`, run 37 (built by `make gds` from synthesis; its final
   database is the third ECO round's, commit b1a787a, and `make gds` at commit
