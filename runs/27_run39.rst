@@ -160,8 +160,9 @@ signs off, which is the third ECO round's:
 Every other slack item passes under the narrowed rows, among them hold at FF
 in func (+0.6 ps) and in shift (+1.3 ps). The slew misses are not on the
 pending list, so on this database they fail sign-off; the ECO rounds'
-repair has not yet run on them. The clocks check had not ended when this
-record was written. No sign-off of the top was run in this session, because
+repair has not yet run on them. The clocks check passed 24 of 24 items
+(1,735 s). The run ended SIGNOFF FAIL on the electrical check alone, with
+slack open. No sign-off of the top was run in this session, because
 no top of run 39 was routed.
 
 The top is ``make top-hold CHANNEL_OUT=build/ch39 TOP_OUT=build/t39

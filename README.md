@@ -43,7 +43,8 @@ its figure, each row keyed to the sign-off items that it names.
   with the narrowed pending rows, read setup -90.3 ps at SS in func and
   capture (397 endpoints, open under their rows), every hold item passing
   (+0.6 ps at FF), and slew over 320 ps on 5 pins at SS in every mode
-  (0.345 ns), which is not pending and fails. The top had passed its clock
+  (0.345 ns), which is not pending and fails; the clocks check passed 24 of
+  24 items, so the run ended SIGNOFF FAIL on the slew alone. The top had passed its clock
   stage on the channel's clock-stage views with setup +4.7 ps at SS, but its
   hold repair stopped at the buffer limit with -63.1 ps at FF on the event
   log's capture scan inputs (finding R39). No top of run 39 was routed or
