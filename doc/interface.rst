@@ -142,8 +142,8 @@ On a miss the channel first writes back a dirty victim: a ``ctr_`` request
 with op writeback and the victim's page, and, from the cycle of that
 handshake on, two ``ct_`` beats with status counter that hold the block
 (devices 0 to 7, beat 0 the low half, device 8 zero, device 9 the parity).
-After the writeback's second ``ct_`` beat it sends a fetch for the missed
-page and waits for the fill.
+In the cycle of the writeback's second ``ct_`` beat it sends a fetch for the
+missed page and waits for the fill.
 ``ctr_valid``, ``ctr_op`` and ``ctr_page`` leave registers and are held
 unchanged from the cycle ``ctr_valid`` rises until the handshake, and
 ``ctr_valid`` is low in the cycle after it. The controller fetches the block,
