@@ -9,7 +9,8 @@
 # such swaps, on the cells of the paths that miss setup at SS, and times each
 # one on the routed database's own extraction, so that what it reads is what
 # the finishing stage and sign-off read. A swap that would bring a pin's hold
-# slack at FF under the stage's floor is undone. Nothing is routed again.
+# slack at FF under the stage's floor is undone. The drivers of nets over the
+# slew limit at SS are then swapped the same way. Nothing is routed again.
 source flow/$::env(LEVEL).cfg.tcl
 source flow/asap7.tcl
 source flow/corners.tcl
@@ -33,6 +34,14 @@ source flow/eco_vt_procs.tcl
 vt_report before
 set swaps [vt_eco $block $eco_vt_setup_target $eco_vt_hold_floor $eco_vt_passes]
 vt_report after
+
+# Then the nets over the slew limit (flow/eco_vt_procs.tcl)
+set slew_before [llength [vt_slew_violators $out_dir/eco_vt_slew_before.txt]]
+set slew_swaps [vt_slew_eco $eco_vt_hold_floor $out_dir/eco_vt_slew_before.txt]
+set slew_after [llength [vt_slew_violators $out_dir/eco_vt_slew_after.txt]]
+puts "ECO vt slew: $slew_before pins over the limit, [llength $slew_swaps] drivers swapped, $slew_after pins over after"
+set swaps [concat $swaps $slew_swaps]
+vt_report after_slew
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/eco_vt_paths.txt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $out_dir/eco_vt_paths.txt
 

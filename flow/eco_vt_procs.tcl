@@ -192,3 +192,81 @@ proc vt_eco {block target floor passes} {
     }
     return $swaps
 }
+
+# Slew
+# Sign-off holds every pin to the library's slew limit at SS. A net whose
+# routed wire leaves its driver too slow gets the driver's fastest flavour
+# that keeps the hold floor, with no wire changed. Run 39's routed channel had
+# one such net, a NAND2x1 driving the select pins of five clock muxes
+# (0.345 ns against 0.32 ns at SS).
+
+# The pins over the limit, read from the timer's own report
+proc vt_slew_violators {file} {
+    report_check_types -max_slew -violators > $file
+    set handle [open $file]
+    set pins {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+(-[0-9.eE+-]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
+            if {$name ni $pins} {
+                lappend pins $name
+            }
+        }
+    }
+    close $handle
+    return $pins
+}
+
+proc vt_escape {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+# The instance that drives a pin's net
+proc vt_driver {name} {
+    set pin [get_pins -quiet [vt_escape $name]]
+    if {$pin eq ""} {
+        error "slew report names $name, which the timer can't find"
+    }
+    if {[get_property $pin direction] eq "output"} {
+        return [$pin instance]
+    }
+    set net [get_nets -of_objects $pin]
+    foreach other [get_pins -of_objects $net] {
+        if {[get_property $other direction] eq "output"} {
+            return [$other instance]
+        }
+    }
+    error "no driver for $name"
+}
+
+# Returns {name from to} for each swap
+proc vt_slew_eco {floor file} {
+    set swaps {}
+    set seen [dict create]
+    foreach name [vt_slew_violators $file] {
+        set inst [vt_driver $name]
+        set inst_name [get_full_name $inst]
+        if {[dict exists $seen $inst_name]} continue
+        dict set seen $inst_name 1
+        if {![vt_candidate $inst]} {
+            puts "ECO vt slew: $name's driver $inst_name ([get_property $inst ref_name]) is not a candidate"
+            continue
+        }
+        set from [get_property $inst ref_name]
+        set outputs [vt_output_pins $inst]
+        set faster [vt_faster $from]
+        set swapped 0
+        foreach to $faster {
+            replace_cell $inst [vt_lib_cell $to]
+            if {[vt_worst_hold $outputs] >= $floor} {
+                lappend swaps [list $inst_name $from $to]
+                set swapped 1
+                break
+            }
+        }
+        if {!$swapped} {
+            replace_cell $inst [vt_lib_cell $from]
+            puts "ECO vt slew: $inst_name ($from) kept, no faster flavour keeps the hold floor"
+        }
+    }
+    return $swaps
+}
