@@ -20,8 +20,12 @@ set tree_stage_um 100.0
 set test_clock_buffer BUFx4_ASAP7_75t_L
 # One buffer for each select net at each stretch's leaf
 set select_buffer BUFx4_ASAP7_75t_L
-# The centre's logic hangs on a branch of its own at each tree's root
-set centre_modules {u_key_unit/* u_key_unit.* u_ring_head/* u_ring_head.* u_event_log* g_counters* u_test_entry* u_shift_phase_gen* u_core_reset_sync* u_ring_reset_sync* u_ring_head_reset_sync* u_ring_reset_core_sync* reg_* channel_ring_rst_n* ring_link_*}
+# The centre's logic hangs on a branch of its own at each tree's root.
+# Synthesis names a register after the top-level net that it drives, so the
+# event log's centre stage appears as log_code and log_addr as well as under
+# u_event_log_stage: left out, those registers took the nearest channel's
+# stretch and shared only the root with the log that they feed (finding R39).
+set centre_modules {u_key_unit/* u_key_unit.* u_ring_head/* u_ring_head.* u_event_log* log_* g_counters* u_test_entry* u_shift_phase_gen* u_core_reset_sync* u_ring_reset_sync* u_ring_head_reset_sync* u_ring_reset_core_sync* reg_* channel_ring_rst_n* ring_link_*}
 # Each phase group's flops are cut into taps of at most 175 um along the die,
 # so that no local tree spans more than half a channel. A tap sees its mux
 # copy, a BUFx24 and a local tree, about 150 ps, where a channel's registers
