@@ -103,7 +103,9 @@ $(OUT)/eco.odb: $(OUT)/eco_func.odb
 # estimates its changed nets from placement, and their detailed route moved
 # run 37's setup at SS from the estimate's +10.1 ps to -51.6 ps.
 ECO2 := $(OUT)/eco2
-$(ECO2)/route.spef: $(OUT)/eco.odb
+$(ECO2)/eco.inputs: $(OUT)/eco.odb FORCE
+	$(call inputs,$(OUT)/eco.odb $(OUT)/eco.spef flow/eco.tcl sdc/$(LEVEL).func.sdc sdc/$(LEVEL).shift.sdc $(ROUTE_KIT))
+$(ECO2)/route.spef: $(ECO2)/eco.inputs
 	@mkdir -p $(ECO2)
 	cp $(OUT)/eco.odb $(ECO2)/route.odb
 	cp $(OUT)/eco.spef $@
@@ -120,13 +122,15 @@ $(ECO2)/eco.odb: $(ECO2)/eco_func.odb
 # timed on placement estimates. A shift session then times shift mode on the
 # result (flow/eco_vt_shift.tcl) and stops the flow if a swap broke it.
 ECO3 := $(OUT)/eco3
-$(ECO3)/route.spef: $(ECO2)/eco.odb
+$(ECO3)/eco.inputs: $(ECO2)/eco.odb FORCE
+	$(call inputs,$(ECO2)/eco.odb $(ECO2)/eco.spef flow/eco_vt.tcl flow/eco_vt_procs.tcl flow/eco_vt_shift.tcl flow/$(LEVEL).eco3.cfg.tcl sdc/$(LEVEL).func.sdc sdc/$(LEVEL).shift.sdc $(ROUTE_KIT))
+$(ECO3)/route.spef: $(ECO3)/eco.inputs
 	@mkdir -p $(ECO3)
 	cp $(ECO2)/eco.odb $(ECO3)/route.odb
 	cp $(ECO2)/eco.spef $@
-$(ECO3)/eco_func.odb: $(ECO3)/route.spef flow/eco_vt.tcl flow/eco_vt_procs.tcl flow/$(LEVEL).eco3.cfg.tcl
+$(ECO3)/eco_func.odb: $(ECO3)/route.spef
 	OUT_DIR=$(ECO3) $(OPENROAD) flow/eco_vt.tcl > $(ECO3)/eco_vt.log 2>&1 || (tail -20 $(ECO3)/eco_vt.log; exit 1)
-$(ECO3)/eco.odb: $(ECO3)/eco_func.odb flow/eco_vt_shift.tcl
+$(ECO3)/eco.odb: $(ECO3)/eco_func.odb
 	OUT_DIR=$(ECO3) $(OPENROAD) flow/eco_vt_shift.tcl > $(ECO3)/eco_shift.log 2>&1 || (tail -20 $(ECO3)/eco_shift.log; exit 1)
 
 # The final database comes with its netlist, DEF and parasitics
@@ -135,7 +139,9 @@ $(OUT)/final.inputs: $(ECO3)/eco.odb FORCE
 $(OUT)/final.odb: $(OUT)/final.inputs
 	$(OPENROAD) flow/finish.tcl > $(OUT)/finish.log 2>&1 || (tail -20 $(OUT)/finish.log; exit 1)
 
-$(OUT)/final.gds: $(OUT)/final.odb scripts/def2gds.py
+$(OUT)/gds.inputs: $(OUT)/final.odb FORCE
+	$(call inputs,$(OUT)/final.def scripts/def2gds.py)
+$(OUT)/final.gds: $(OUT)/gds.inputs
 	$(PYTHON_EXE) scripts/def2gds.py $(OUT)/final.def $@ --empty fake $(GDS_ARGS) > $(OUT)/gds.log 2>&1 || (tail -20 $(OUT)/gds.log; exit 1)
 
 $(OUT)/place.png: $(OUT)/place.odb scripts/layout_image.py

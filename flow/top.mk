@@ -109,7 +109,9 @@ $(TOP_OUT)/final.odb: $(TOP_OUT)/final.inputs
 	$(TOP_ENV) $(TOP_ROUTE_OPENROAD) flow/finish.tcl > $(TOP_OUT)/finish.log 2>&1 || (tail -20 $(TOP_OUT)/finish.log; exit 1)
 
 # The channel's own layout goes into the top's
-$(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(CHANNEL_OUT)/final.gds scripts/def2gds.py
+$(TOP_OUT)/gds.inputs: $(TOP_OUT)/final.odb $(CHANNEL_OUT)/final.gds FORCE
+	$(call inputs,$(TOP_OUT)/final.def $(CHANNEL_OUT)/mee_channel.lef $(CHANNEL_OUT)/final.gds scripts/def2gds.py)
+$(TOP_OUT)/final.gds: $(TOP_OUT)/gds.inputs
 	$(PYTHON_EXE) scripts/def2gds.py $(TOP_OUT)/final.def $@ --empty fake --lef $(CHANNEL_OUT)/mee_channel.lef --gds $(CHANNEL_OUT)/final.gds > $(TOP_OUT)/gds.log 2>&1 || (tail -20 $(TOP_OUT)/gds.log; exit 1)
 
 # The die is about twenty times as wide as it is high
