@@ -1093,12 +1093,23 @@ before the mend and passes after it (the record of run 39).
        internal test mode is up: nonzero values before the mend, none after
        (three seeds)
    * - R39
-     - New. With the event log's centre stage placed (run 39's top, on
-       clock-stage channel views), the clock stage's hold repair met 6,033
-       endpoints under its margin, worst at the log's capture registers'
-       scan inputs, and stopped at the buffer limit. The centre stage's
-       registers are clocked 146 ps ahead of the log's capture registers
-       (820.4 against 966.2 ps at SS), and the chain joins them.
-     - run 39's top: clock stage -97.1 ps before repair, -63.1 ps at FF after
-       4,744 buffers (run 38: +14.8 ps with 1,165); setup +4.7 ps at SS; not
-       read further, open
+     - With the event log's centre stage placed (run 39's top, on
+       clock-stage channel views), the clock stage's hold repair met 5,887
+       to 6,033 endpoints under its margin and stopped at the buffer limit.
+       Grouped by start and end, about 5,000 of them at FF were the
+       controller inputs into the channels' pins: a clock-stage view
+       precedes the channel's own hold buffers behind its inputs, so it
+       asks for more hold than the final database (``wr_data[59]`` at SS:
+       218.9 ps on the clock-stage view, 108.2 ps on the final one).
+       About 330 at SS were paths between the event stages on the
+       channels' stretches and the centre's registers, among them the
+       centre stage, whose registers synthesis names ``log_code`` and
+       ``log_addr`` after the top nets and which had taken the nearest
+       stretch's tap. Fix: the centre stage's names join the centre branch
+       (commit 71a3983), and the top's clock stage is timed on the final
+       database's views, as the flow does by default.
+     - run 39's top on clock-stage views: -63.1 ps at FF after 4,744
+       buffers; with the centre stage on the centre branch (trial t40,
+       clock-stage views) -50.1 ps at FF after 4,751; on the final views
+       673 endpoints, +14.2 ps at FF after 1,771 buffers, setup +7.3 ps at
+       SS (run 39's top); closed at the clock stage

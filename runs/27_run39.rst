@@ -189,3 +189,142 @@ shift hold stage then read +15.0 ps at FF (1,679 buffers) and +37.3 ps at
 SS. This is a new finding (R39), open. The top cannot be routed beside the channel's
 detailed route in this machine's memory, and a top on clock-stage views is
 not the one that is signed off.
+
+The channel's ECO rounds and final database
+-------------------------------------------
+
+``make gds LEVEL=mee_channel OUT=build/ch39`` went on through the three ECO
+rounds on the routed database. Each figure below is the flow's own reading
+on the ECO stage's extraction (setup at SS, hold at FF, functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - what it did
+   * - routed, before the first round
+     - -86.6
+     - +0.6
+     -
+   * - first round, functional session
+     - -22.3 (estimate)
+     -
+     - 595 cells resized (513 of them to another threshold voltage), 16
+       buffers, 294 hold buffers
+   * - first round, shift session
+     -
+     - +9.3 (shift)
+     - 78 shift hold buffers; detailed route of 2,505 nets, 36 min, no
+       violations
+   * - second round, before
+     - -47.9
+     - +4.0
+     - the first round's estimate of -22.3 ps routed to -47.9 ps
+   * - second round, shift session
+     -
+     - +9.4 (shift)
+     - 12 shift hold buffers; detailed route of 1,421 nets, 38 min, no
+       violations
+   * - third round (threshold-voltage swaps)
+     - -42.2 before, -23.7 after
+     - +4.4
+     - 229 swaps in the first pass, none in the second (8 cells held by
+       their hold slack)
+   * - third round, slew step (commit 3882d8c)
+     - -23.4
+     - +4.5
+     - 5 pins over 320 ps at SS (0.341 to 0.343 ns, the clock-mux selects
+       behind one NAND2) came to none, with that one driver swapped
+   * - final database (``finish.log``)
+     - -23.4 (173 endpoints, -1,375 ps in all)
+     - +4.5
+     - 57% utilization
+
+The second round's functional session log was overwritten when the build
+was resumed in a fresh checkout, whose scripts were newer than every build
+product: the second and third rounds followed file dates, not the content of
+their inputs (mended at commit 81a6e8b), and the resumed build restarted
+the second round's functional session and the third round's swaps before
+it was stopped. Neither database was rewritten; the third round's log above
+was read before it was overwritten.
+
+The worst path of the final database runs from ``wr_valid`` (input budget
+530 ps) through its two hold buffers and nine buffers of its fan-out to the
+counter cache's ``wb_data[95]``, whose clock arrives 55.6 ps ahead of the
+reference at SS (327.7 against 383.3 ps).
+
+Sign-off of the channel's final database
+----------------------------------------
+
+``signoff run signoff/mee_channel.toml -D channel=build/ch39 -j 6`` on the
+final database:
+
+.. code-block:: text
+
+   OPEN  slack        55 of 57 items passed, 1355 s
+           fail setup/func/SS: -0.026644 ns (at least 0), wr_valid to u_counter_stage.u_counter_cache/wb_data[95]$_DFFE_PP_/D; 223 of 24073 endpoints miss, by 2.018 ns in all
+           fail setup/capture/SS: -0.026644 ns, the same path; 223 of 24066 endpoints miss
+   FAIL  record       15 of 19 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_write_line_cycles
+           fail excepted_endpoints: 310, recorded as 302 (within 0.02)
+           fail synth_cells: 1.0491e+05, recorded as 1.0259e+05 (within 2.05e+03)
+           fail wire_length_um: 8.393e+05, recorded as 8.6674e+05 (within 1.73e+04)
+   SIGNOFF FAIL mee_channel (not signed off): 27 passed; failed: record; open: slack
+
+Every other check passed: among them electrical 19 of 19 (the slew step's
+pins), drc, lvs, routing, equivalence, gate-level simulation, ir, power,
+coverage and mutants. Hold reads +6.6 ps. The record check compares the
+run's figures with ``runs/signoff.csv``, which held run 37's; the run was
+repeated with ``--record``, which wrote run 39's figures into
+``runs/signoff.csv`` (synthesis 104,910 cells, 839,296 um of wire, 310
+excepted endpoints, power 69.62 mW, setup -26.6 ps at SS, hold +6.6 ps).
+The console output of that second run, with its verdict, was lost with the
+build folder (below), so its verdict is not recorded here.
+
+The top on the channel's final views
+------------------------------------
+
+``make top-gds CHANNEL_OUT=build/ch39 TOP_OUT=build/t40`` at commit 81a6e8b
+placed the top on the channel's clock-stage views and took the final
+database's views, each corner written in a session of its own, from its clock
+stage on. The flow's own readings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold (ps)
+     - what it did
+   * - clock stage, before repair
+     - -35.1
+     - -88.7 at SS, -65.9 at FF
+     - 673 endpoints under the hold margin
+   * - clock stage, after repair
+     - +7.3
+     - +34.0 at SS, +14.2 at FF
+     - 1,771 hold buffers; the repair ended below its buffer limit
+   * - shift hold stage
+     -
+     - +14.7 at FF, +37.5 at SS
+     - 113 endpoints, 173 buffers
+   * - global route, after repair
+     - -67.1
+     - +8.7 at FF
+     - 87 hold buffers, 46 slew buffers
+
+So finding R39 closes at the clock stage on the final views. The top flow
+repairs only slew and hold after its clock stage, and global route read 298
+endpoints under zero at SS on the merged estimate: 205 of them the
+controller's ``rd_data`` ports into the channels' pins (worst -16.7 ps), 31
+the channels' ``evt_addr`` into the event stages' ``evt_addr_out`` (worst
+-67.1 ps, channel 7's ``evt_addr[30]`` through eight wire repeaters, about
+760 ps, into a register of event stage 7 clocked 805 ps from the root), four
+``evt_code_out`` (-50.7 ps), and single paths from ``wr_fill`` (-30.7 ps),
+``wr_valid`` (-27.7 ps), ``req_valid`` (-15.5 ps), ``req_addr`` (-13.6 ps),
+the ring head's ``read_data`` (-11.7 ps) and the test-entry synchronizer to
+``evt_valid_out`` (-46.6 ps). Detailed routing had started when the build
+folder, with the channel's final database and this top, was lost with the
+session's machine. No sign-off of this top was run.

@@ -3,19 +3,20 @@ mee_channel,bench_line_cycles,25
 mee_channel,bench_pad_latency_cycles,29
 mee_channel,bench_workload_end_ns,12032
 mee_channel,bench_workload_start_ns,1747
-mee_channel,cell_area_um2,14220.5
+mee_channel,bench_write_line_cycles,25
+mee_channel,cell_area_um2,14252.7
 mee_channel,core_area_um2,38578.7
 mee_channel,die_area_um2,39563.1
-mee_channel,excepted_endpoints,302
+mee_channel,excepted_endpoints,310
 mee_channel,exceptions,30
-mee_channel,hold_slack_ns,0.004461
+mee_channel,hold_slack_ns,0.006577
 mee_channel,max_delays_ns,1
 mee_channel,period_ns,1
-mee_channel,power_mw,69.8831
-mee_channel,setup_slack_ns,-0.026207
-mee_channel,synth_cells,102592
-mee_channel,timed_endpoints,73435
-mee_channel,wire_length_um,866745
+mee_channel,power_mw,69.6239
+mee_channel,setup_slack_ns,-0.026644
+mee_channel,synth_cells,104910
+mee_channel,timed_endpoints,73463
+mee_channel,wire_length_um,839296
 mee_top,bench_line_cycles,25
 mee_top,bench_workload_end_ns,6920
 mee_top,bench_workload_start_ns,2621
