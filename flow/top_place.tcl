@@ -464,7 +464,52 @@ estimate_parasitics -placement
 foreach controls $test_controls {
     unset_case_analysis $controls
 }
+# The held gates that take scan_en or test_mode_internal (the muxes' select
+# gates) are let go for this repair only: the resizer stops with RSZ-3006
+# where a held pin sits among the loads of a net that it buffers. Their
+# masters are put back afterwards wherever the repair resized one.
+# scan_en's port buffer drives its loads on a net of its own.
+set test_nets [list [get_nets scan_en] [get_nets test_mode_internal]]
+foreach load [get_pins -quiet -of_objects [get_nets scan_en] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {![string match BUF* [get_property $cell ref_name]]} continue
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        lappend test_nets [get_nets -of_objects $output]
+    }
+}
+set held_names [dict create]
+foreach cell $clock_cells {
+    dict set held_names [get_full_name $cell] 1
+}
+set held_test_loads {}
+foreach test_net $test_nets {
+    foreach load [get_pins -quiet -of_objects $test_net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[dict exists $held_names [get_full_name $cell]]} {
+            lappend held_test_loads $cell
+        }
+    }
+}
+set held_test_loads [lsort -unique $held_test_loads]
+set held_masters [dict create]
+foreach cell $held_test_loads {
+    dict set held_masters [get_full_name $cell] [get_property $cell ref_name]
+}
+if {[llength $held_test_loads] > 0} {
+    unset_dont_touch $held_test_loads
+}
 repair_design
+if {[llength $held_test_loads] > 0} {
+    set_dont_touch $held_test_loads
+}
+dict for {name master} $held_masters {
+    set now [get_property [get_cells $name] ref_name]
+    if {$now ne $master} {
+        puts "Held select gate $name resized to $now by the repair, put back to $master"
+        replace_cell [get_cells $name] $master
+    }
+}
+puts "Held gates on the test controls, let go for electrical repair: [llength $held_test_loads]"
 foreach controls $test_controls {
     set_case_analysis 0 $controls
 }
