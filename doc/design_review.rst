@@ -1072,7 +1072,7 @@ before the mend and passes after it (the record of run 39).
        the first beat; the next line's pads cannot overwrite them before
        the second beat has been registered.
      - channel bench ``write_stream``: 25.87 cycles a line before, 25.00
-       after
+       after; sign-off's bench check on run 40's channel reads 25
    * - R37
      - New. After a ring reset with ``clk`` stopped, the ring head's core
        side stopped following at the edge where the request synchronizer
@@ -1112,4 +1112,6 @@ before the mend and passes after it (the record of run 39).
        buffers; with the centre stage on the centre branch (trial t40,
        clock-stage views) -50.1 ps at FF after 4,751; on the final views
        673 endpoints, +14.2 ps at FF after 1,771 buffers, setup +7.3 ps at
-       SS (run 39's top); closed at the clock stage
+       SS (run 39's top); run 40's top on run 40's final views: 574
+       endpoints, +14.9 ps at FF after 1,700 buffers, setup +6.2 ps at SS;
+       closed at the clock stage

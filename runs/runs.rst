@@ -389,3 +389,43 @@ tree, global routing or a GDS.
      -
      -
      - :doc:`27_run39`
+   * - 39, final
+     - channel
+     - run 39's three ECO rounds (the third with the slew step of commit 3882d8c), fill and GDS; sign-off of the final database
+     - -86.6 (routed); -23.4 (final, flow); -26.6 by sign-off (223 endpoints)
+     - -1.38 (final, flow); -2.02 by sign-off
+     - +4.5 at FF (final, flow); +6.6 by sign-off
+     - 0
+     - 0 (sign-off's drc)
+     - 22,113 (57%)
+     - :doc:`27_run39`
+   * - 39, top on final views
+     - top
+     - ``make top-gds`` at commit 81a6e8b on run 39's final channel views (clock stage on, with commit 71a3983); lost in detailed routing with the build folder
+     - +7.3 (clock stage); -67.1 (global route, merged estimate)
+     -
+     - +14.2 at FF (clock stage, 1,771 buffers, finding R39 closed); shift +14.7 at FF (173 buffers); +8.7 at FF (global route)
+     - 0
+     -
+     -
+     - :doc:`27_run39`
+   * - 40
+     - channel
+     - ``make gds`` at commit 81a6e8b from an empty folder (the RTL of commit 95122d3), repeating run 39 at every stage read; sign-off SIGNOFF OPEN on setup at SS alone
+     - -1.4 (placement); -69.2 (global route); -86.6 (routed); -23.4 (final, flow); -26.6 by sign-off (223 endpoints)
+     - -1.38 (final, flow); -2.02 by sign-off
+     - +4.5 at FF (final, flow); +6.6 by sign-off
+     - 0
+     - 0 (sign-off's drc)
+     - 22,113 (57%)
+     - :doc:`28_run40`
+   * - 40, top
+     - top
+     - ``make top-gds`` on run 40's channel (placement on its clock-stage views with commit 01830de, clock stage on its final views); detailed route running at the end of its record
+     - +15.9 (placement); +6.2 (clock stage); -67.1 (global route, merged estimate)
+     -
+     - +14.9 at FF (clock stage, 1,700 buffers); shift +14.7 at FF (155 buffers); +10.0 at FF (global route, 39 buffers)
+     - 0
+     -
+     -
+     - :doc:`28_run40`
