@@ -35,32 +35,28 @@ its figure, each row keyed to the sign-off items that it names.
   `make gds LEVEL=mee_channel` at commit 81a6e8b from the RTL of commit
   95122d3, which holds the four mends of findings R35 to R38. Its figures
   repeat run 39's to the tenth of a picosecond at every stage read.
-  Sign-off of its final database (`signoff run signoff/mee_channel.toml -D
-  channel=build/ch39`, build folder named as run) ends **SIGNOFF OPEN**:
+  Sign-off of its final database (`signoff run signoff/mee_channel.toml
+  -D channel=OUT`, with `OUT` the build folder) ends **SIGNOFF OPEN**:
   every check passes, the record among them, but setup at SS, -26.6 ps on
   223 of 24,073 endpoints (2.018 ns in all), worst from `wr_valid` through
   its hold buffers into the counter cache's `wb_data[95]`, pending. Hold is
   +6.6 ps at FF. The project's floorplan check reads a utilization of
   0.573 against its window of 0.47 to 0.57.
 - `mee_top`: **no top of the current RTL has been finished.** Run 40's top
-  is placed on run 40's clock-stage channel views (+15.9 ps of setup at SS)
-  its clock stage is built on the final views: setup +6.2 ps at SS and hold
-  +14.9 ps at FF after 1,700 hold buffers (finding R39 closed), shift hold
-  +14.7 ps at FF, and global route -67.1 ps of setup at SS with hold +10.0
-  ps at FF. Its detailed route was running when this was written; it has no
-  GDS and no sign-off. The last
-  finished top is run 22, built at commit 993268d on channel views of that
-  time; it is of the RTL before commits 61e6d05 and 95122d3, so **all four
-  defects of findings R35 to R38 are in that layout**. Its sign-off ended
-  SIGNOFF FAIL on rows that were pending then: setup -175.8 ps at SS on the
-  controller inputs, hold -48.6 ps, output hold -23.7 ps and shift hold
-  -78.9 ps, static IR 1.80% against 1.4%, a low tie cell's slew, two clock
-  pins' slew and clock spread. On the final views of run 39's channel (the
-  same as run 40's) the top's clock stage closed hold at +14.2 ps at FF with
-  1,771 buffers (finding R39), and its global route read -67.1 ps of setup
-  at SS on the event stages' and the controller's paths, which the top's
-  routing stage does not repair; that top was lost in detailed routing
-  (`runs/27_run39.rst`).
+  is placed on run 40's clock-stage channel views (+15.9 ps of setup at
+  SS), and its clock stage is built on the final views: setup +6.2 ps at SS
+  and hold +14.9 ps at FF after 1,700 hold buffers (finding R39 closed),
+  shift hold +14.7 ps at FF, and global route -67.1 ps of setup at SS, on
+  the event stages' and the controller's paths in run 39's top at the same
+  figure, with hold +10.0 ps at FF. The top's routing stage repairs no
+  setup. Its detailed route was running when this was written; it has no
+  GDS and no sign-off. The last finished top is run 22, built at commit
+  993268d on channel views of that time; it is of the RTL before commits
+  61e6d05 and 95122d3, so **all four defects of findings R35 to R38 are in
+  that layout**. Its sign-off ended SIGNOFF FAIL on rows that were pending
+  then: setup -175.8 ps at SS on the controller inputs, hold -48.6 ps,
+  output hold -23.7 ps and shift hold -78.9 ps, static IR 1.80% against
+  1.4%, a low tie cell's slew, two clock pins' slew and clock spread.
 - The hand-off views (`make handoff`) are written from both levels' final
   databases; with no finished top of the current RTL they have not been
   written from run 40.
