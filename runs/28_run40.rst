@@ -2,7 +2,7 @@ Run 40: run 39 built again from an empty folder
 ===============================================
 
 The build folder of run 39, with the channel's final database and the top
-in detailed routing, was lost with its machine. Run 40 builds both levels
+in detailed routing, was lost before this run. Run 40 builds both levels
 again from the RTL of commit 95122d3 with the flow of commit 81a6e8b and
 later, on a new machine, eight threads pinned for the channel as before.
 
@@ -98,8 +98,8 @@ would not buffer ``test_mode_internal``, whose loads include a held gate (a
 NAND2 of ``scan_en`` and ``test_mode_internal`` that feeds the clock muxes'
 select inputs). Commit 01830de lets the two held gates on the test controls
 go for that repair alone and puts back their masters if the repair resized
-them. The placement then read +15.9 ps of setup at SS (run 39's top on the
-same views: +48.1 ps).
+them. The placement then read +15.9 ps of setup at SS (run 39's top, placed on the
+same views without that change: +48.1 ps).
 
 ``make top-gds CHANNEL_OUT=build/ch39 TOP_OUT=build/t40`` then wrote the
 channel's final views, each in a session of its own, and built the top's
@@ -128,6 +128,6 @@ clock stage on them:
 
 The routing stage read -67.1 ps of setup at SS at global route (the same
 worst figure as run 39's top), and after 62 slew buffers and 39 hold
-buffers +10.0 ps of hold at FF. Its detailed route started at 05:47 and was
-running when this record was written; the top has no GDS and no sign-off
+buffers +10.0 ps of hold at FF. Its detailed route was running when this
+record was written; the top has no GDS and no sign-off
 from this run.
