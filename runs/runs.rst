@@ -429,3 +429,23 @@ tree, global routing or a GDS.
      -
      -
      - :doc:`28_run40`
+   * - 41
+     - channel
+     - ``make gds`` at commit 60bf5d4 from an empty folder (the RTL of commit 95122d3, the flow of run 40), repeating run 40 at every stage read; sign-off SIGNOFF OPEN on setup at SS alone
+     - -1.4 (placement); -86.6 (routed); -23.4 (final, flow); -26.6 by sign-off (223 endpoints)
+     - -2.02 by sign-off
+     - +4.5 at FF (final, flow); +6.6 by sign-off
+     - 0
+     - 0 (sign-off's drc)
+     - 22,113 (57%)
+     - :doc:`29_run41`
+   * - 41, top
+     - top
+     - ``make top-gds`` on run 41's channel (placement on its clock-stage views, clock stage on its final views); detailed route running at the end of its record
+     - +12.4 (placement); +5.4 (clock stage); -73.2 (global route, merged estimate)
+     -
+     - +14.8 at FF (clock stage, 1,625 buffers); shift +14.9 at FF (188 buffers); +10.1 at FF (global route, 76 buffers)
+     - 0
+     -
+     -
+     - :doc:`29_run41`
