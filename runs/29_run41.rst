@@ -101,8 +101,39 @@ its own, by ``make -j4`` on the four view files), built the top on them:
      - -13.7 and +10.1 at FF
      - 25 slew buffers and 76 hold buffers; no setup repair
 
-The detailed route started at 20:40 at ten threads and was at 60% of its
-first pass with 7,142 violations at 20:59.
+The detailed route started at 20:40 at ten threads (peak 21.7 GB) and ran
+slower than run 22's (52 to 67 minutes in all):
 
-This record was written while that detailed route ran. The top has no GDS
-and no sign-off from this run at the time of writing.
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - ended
+     - violations at its end
+   * - 0th
+     - 21:23 (42 min)
+     - 13,706 (run 22: 10,590), most of them end-of-line keep-outs and
+       rechecks on M2 and spacing on M4
+   * - 1st
+     - about 22:18
+     - 1,502
+   * - 2nd
+     - about 22:45
+     - 998
+   * - 3rd
+     - running at 22:58, 222 at 80%
+     -
+
+This record was written at 22:58 while the third pass ran, shortly before the
+session's end, which stops every run. The top has no routed database, no GDS
+and no sign-off from this run; ``make top-gds`` with the same variables
+restarts its routing stage from the shift hold stage's database.
+
+Hand-off views
+--------------
+
+The channel's hand-off views were written from run 41's final database
+(``make -j3`` on the channel's files of ``make handoff-views``, into
+``build/handoff/mee_channel``). The top's views, and ``make handoff``, which
+writes and reads back both levels, wait for the top's final database, so
+no hand-off of run 41 has been read back.

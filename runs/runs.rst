@@ -441,7 +441,7 @@ tree, global routing or a GDS.
      - :doc:`29_run41`
    * - 41, top
      - top
-     - ``make top-gds`` on run 41's channel (placement on its clock-stage views, clock stage on its final views); detailed route running at the end of its record
+     - ``make top-gds`` on run 41's channel (placement on its clock-stage views, clock stage on its final views); detailed route in its third pass (222 violations at 80%) when the session ended
      - +12.4 (placement); +5.4 (clock stage); -73.2 (global route, merged estimate)
      -
      - +14.8 at FF (clock stage, 1,625 buffers); shift +14.9 at FF (188 buffers); +10.1 at FF (global route, 76 buffers)

@@ -50,8 +50,9 @@ its figure, each row keyed to the sign-off items that it names.
   and hold +14.8 ps at FF after 1,625 hold buffers (finding R39 closed),
   shift hold +14.9 ps at FF, and global route -73.2 ps of setup at SS with
   hold +10.1 ps at FF. The top's routing stage repairs no setup. Its
-  detailed route was running when this was written; it has no GDS and no
-  sign-off. The last finished top is run 22, built at commit 993268d on
+  detailed route was in its third pass (222 violations left at 80% of it)
+  when this was written, near the end of the session, which stops it; the
+  top has no routed database, no GDS and no sign-off. The last finished top is run 22, built at commit 993268d on
   channel views of that time; it is of the RTL before commits 61e6d05 and
   95122d3, so **all four defects of findings R35 to R38 are in that
   layout**. Its sign-off ended SIGNOFF FAIL on rows that were pending
@@ -59,8 +60,8 @@ its figure, each row keyed to the sign-off items that it names.
   output hold -23.7 ps and shift hold -78.9 ps, static IR 1.80% against
   1.4%, a low tie cell's slew, two clock pins' slew and clock spread.
 - The hand-off views (`make handoff`) are written from both levels' final
-  databases; with no finished top of the current RTL they have not been
-  written from run 41.
+  databases; with no finished top of the current RTL, only the channel's have
+  been written from run 41, and none has been read back.
 
 ## Targets and results
 
