@@ -51,9 +51,9 @@ its figure, each row keyed to the sign-off items that it names.
   shift hold +14.9 ps at FF, and global route -73.2 ps of setup at SS with
   hold +10.1 ps at FF. The top's routing stage repairs no setup. Its
   detailed route was in its third pass (222 violations left at 80% of it)
-  when this was written, near the end of the session, which stops it; the
-  top has no routed database, no GDS and no sign-off. The last finished top is run 22, built at commit 993268d on
-  channel views of that time; it is of the RTL before commits 61e6d05 and
+  when this was written, and the build stops before it can end; the top
+  has no routed database, no GDS and no sign-off. The last finished top is
+  run 22, built at commit 993268d on channel views of that time; it is of the RTL before commits 61e6d05 and
   95122d3, so **all four defects of findings R35 to R38 are in that
   layout**. Its sign-off ended SIGNOFF FAIL on rows that were pending
   then: setup -175.8 ps at SS on the controller inputs, hold -48.6 ps,
