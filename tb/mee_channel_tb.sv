@@ -386,6 +386,21 @@ module mee_channel_tb;
             end
         end
         agent.wait_idle(250 * 150);
+
+        // The same pages with fill beats in 30% of the free cycles from each miss's
+        // acceptance to its fetch handshake, so some fall while a dirty victim waits to be
+        // written back; each must be ignored
+        agent.stray_fill_miss_pct = 30;
+        for (int i = 0; i < 80; i++) begin
+            logic [33:0] addr = line_of(pages[$urandom_range(5)], $urandom_range(63));
+            if ($urandom_range(3) == 0) begin
+                void'(agent.push(OP_READ, addr));
+            end else begin
+                void'(agent.push(OP_WRITE, addr, random_line()));
+            end
+        end
+        agent.wait_idle(80 * 150);
+        agent.stray_fill_miss_pct = 0;
     endtask
 
     task automatic run_correct();
@@ -967,6 +982,29 @@ module mee_channel_tb;
         agent.wait_idle(2000);
     endtask
 
+    // Minimum-length core reset in the cycle in which the second ciphertext beat of a
+    // write is on ct_, or a given number of cycles later; a write and a read of the same
+    // line after it must both be answered
+    task automatic write_beat_point(int offset);
+        int waited = 0;
+        agent.wait_idle(2000);
+        void'(agent.push(OP_WRITE, line_of(28'h1234, 8 + offset), random_line()));
+        do begin
+            @(agent.sampled);
+            waited++;
+            if (waited > 2000) begin
+                fail("no ciphertext beat of a write on ct_");
+                break;
+            end
+        end while (!(agent.ct_second && agent.ct_q.size() > 0 && agent.ct_q[0].kind == CT_DATA));
+        cycles(offset);
+        core_reset(4);
+        recover_core(0);
+        void'(agent.push(OP_WRITE, line_of(28'h1234, 4), random_line()));
+        void'(agent.push(OP_READ, line_of(28'h1234, 4)));
+        agent.wait_idle(2000);
+    endtask
+
     task automatic run_reset_min();
         for (int offset = 0; offset < 48; offset++) begin
             sweep_point(0, 1, offset);
@@ -977,6 +1015,9 @@ module mee_channel_tb;
         for (int offset = 0; offset < 4; offset++) begin
             sweep_point(1, 1, offset);
             sweep_point(2, 1, offset);
+        end
+        for (int offset = 0; offset < 3; offset++) begin
+            write_beat_point(offset);
         end
     endtask
 

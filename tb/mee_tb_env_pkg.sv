@@ -234,6 +234,7 @@ package mee_tb_env_pkg;
     int ctr_ready_pct = 100;
     int fault_pct = 0;
     int stray_fill_pct = 0;
+    int stray_fill_miss_pct = 0;
     int minor_low = 0;
     int minor_high = 100;
     bit noise = 1;
@@ -1139,6 +1140,14 @@ package mee_tb_env_pkg;
         end else if (stray_fill_pct > 0 && ctr_q.size() == 0 && fill_q.size() == 0 && !miss_pending
                      && $urandom_range(99) < stray_fill_pct) begin
           // A fill beat with no fetch outstanding must be ignored
+          wr_valid = 1;
+          wr_fill = 1;
+          wr_poison = 1'($urandom);
+          wr_data = {8{$urandom}};
+        end else if (stray_fill_miss_pct > 0 && ctr_q.size() > 0 && fill_q.size() == 0
+                     && $urandom_range(99) < stray_fill_miss_pct) begin
+          // A fill beat before the fetch handshake, while a miss is looked up and its
+          // victim written back, comes earlier than any fill and must be ignored
           wr_valid = 1;
           wr_fill = 1;
           wr_poison = 1'($urandom);

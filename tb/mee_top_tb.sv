@@ -813,6 +813,24 @@ module mee_top_tb;
             wait_all_idle(2000);
             read_register(4'(c + 1), 8'(2 + $urandom_range(253)), 32'h0, 32'hffffffff, value);
         end
+
+        // One channel writes six pages of another set twice over, with ctr_ready stalls and
+        // fill beats in 30% of the free cycles from each miss's acceptance to its fetch
+        // handshake, so some fall while a dirty victim waits to be written back; each must
+        // be ignored
+        begin
+            int c = $urandom_range(CHANNELS - 1);
+            agents[c].ctr_ready_pct = 60;
+            agents[c].stray_fill_miss_pct = 30;
+            for (int k = 0; k < 12; k++) begin
+                logic [27:0] page = traffic_base[c] + 28'd12 + 28'(64 * (k % 6 + 1));
+                void'(agents[c].push(OP_WRITE, line_of(page, $urandom_range(63)), random_line()));
+            end
+            void'(agents[c].push(OP_READ, line_of(traffic_base[c] + 28'd12 + 28'h40, 0)));
+            wait_all_idle(8000);
+            agents[c].stray_fill_miss_pct = 0;
+            agents[c].ctr_ready_pct = 100;
+        end
     endtask
 
     // Each reset alone in mid-traffic, both at their minimum length, and a core reset
@@ -909,6 +927,34 @@ module mee_top_tb;
             traffic_on = 1;
             cycles(200);
             traffic_on = 0;
+            wait_all_idle(3000);
+        end
+
+        // A minimum-length core reset in the cycle in which one channel sends the second
+        // ciphertext beat of a write, and one and two cycles later. After it every channel
+        // writes a line and reads it back, and both must be answered.
+        for (int offset = 0; offset < 3; offset++) begin
+            int c = $urandom_range(CHANNELS - 1);
+            int waited = 0;
+            wait_all_idle(3000);
+            void'(agents[c].push(OP_WRITE, line_of(traffic_base[c] + 28'd13, offset), random_line()));
+            do begin
+                @(agents[c].sampled);
+                waited++;
+                if (waited > 2000) begin
+                    fail($sformatf("no ciphertext beat of a write on channel %0d's ct_", c));
+                    break;
+                end
+            end while (!(agents[c].ct_second && agents[c].ct_q.size() > 0 && agents[c].ct_q[0].kind == CT_DATA));
+            cycles(offset);
+            core_reset(4);
+            check_cleared(32'hffffffff);
+            load_keys(random_key(), random64());
+            for (int k = 0; k < CHANNELS; k++) begin
+                logic [33:0] addr = line_of(traffic_base[k] + 28'd13, 8 + offset);
+                void'(agents[k].push(OP_WRITE, addr, random_line()));
+                void'(agents[k].push(OP_READ, addr));
+            end
             wait_all_idle(3000);
         end
     endtask
