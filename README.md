@@ -82,7 +82,7 @@ before commits 61e6d05 and 95122d3.
 | outline | channel die at most 39,570 um² (3:1, long side north), top at most 428,600 um² | channel 342.36 x 115.56 um (39,563 um²), 57.3% utilization; top 2,799.58 x 153.09 um (428,587 um² as frozen) | runs 40 and 41; run 22 |
 | DRC, LVS | clean | channel DRC and LVS pass (sign-off); top LVS and DRC pass (run 22) | channel runs 40 and 41; top run 22 |
 | scan | 16 chains a channel, 4 at the top, every chain shifts | all 132 chains shift through both levels' final netlists (load, capture, unload) | runs 18 and 22 (`make final-shift-sim`), not run on runs 40 and 41 |
-| coverage and mutants | sign-off's bars | channel 99.83% of lines, 99.869% of branches, 28 of 30 mutants (19 of 20 in control logic), survivors 22, 23 and 105; top 99.865% of lines, 99.89% of branches, 29 of 30 and 19 of 20, survivors 14 and 107; each survivor listed with its reason in `tb/README` | sign-off's coverage and mutant checks at commit 95122d3 |
+| coverage and mutants | sign-off's bars | channel 99.83% of lines, 99.869% of branches, 28 of 30 mutants (19 of 20 in control logic), survivors 22, 23 and 105; top 99.865% of lines, 99.89% of branches, 29 of 30 and 19 of 20, survivors 14 and 107; each survivor listed with its reason in `tb/README` | sign-off's coverage and mutant checks at commit 95122d3, and with the same figures at commit 3410095 (CI) |
 | SLVT share | at most 25% of cells | channel 3.6% (3,812 of 106,467 cells, `make final-checks`), top 14.3% | channel runs 40 and 41; top run 22 |
 
 Placed cells in all: 8 x 106,467 + 54,189 = 905,925 (channel runs 40 and 41,
@@ -108,7 +108,7 @@ models. The ASAP7 platform files are read where `$FLOW_HOME` puts them.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed`; 15 passed, 0 failed in 1,510 s (25 minutes) from a clean clone of commit 2a98eb2 with an empty HOME, at low priority beside the top's detailed route at ten threads (1,115 s at commit c28da88 beside the channel's clock and routing stages). The top's synthesis and early sign-off, started first, make the longest chain |
+| `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed`; 15 passed, 0 failed in 834 s (14 minutes) from a clean clone of commit 3410095 with an empty HOME on an otherwise idle machine (1,510 s at commit 2a98eb2 at low priority beside the top's detailed route at ten threads). The top's synthesis and early sign-off, started first, make the longest chain |
 | `make ci` | model tests, four-state reset check, signoff's design, bench and coverage checks of both levels, the mutants of both levels, the channel through placement with its early sign-off, floorplan and scan-rule checks, the top's synthesis with its early sign-off, and the test-entry wipe bench `tests/unit/entry_wipe` |
 | `make place LEVEL=mee_channel` | the channel through synthesis, floorplan, scan swap, grid and placement with stitching |
 | `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, three ECO rounds on the routed database (two of timing repair with a route of the changed nets, one of threshold-voltage swaps with no wire changed), fill and GDS (run 37: about 1 h 45 min to the routing stage's detailed route, 3 h 0 min for that route, 1 h 50 min and 2 h 45 min for the two ECO routes; run 40: 57 min to the detailed route, 1 h 15 min for it, 4 h 16 min to GDS in all; run 41: 4 h 26 min) |
