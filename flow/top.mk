@@ -7,7 +7,10 @@ ifneq ($(LEVEL),mee_top)
 TOP_OUT ?= build/mee_top
 CHANNEL_OUT ?= build/mee_channel
 TOP_OPENROAD := openroad -threads 4 -exit -no_init
-TOP_ROUTE_OPENROAD := openroad -threads 10 -exit -no_init
+# The top's own stages run through scripts/repeatable.sh, which repeats them
+# for the same command in the same folder
+TOP_STAGE_OPENROAD := scripts/repeatable.sh openroad -threads 4 -exit -no_init
+TOP_ROUTE_OPENROAD := scripts/repeatable.sh openroad -threads 10 -exit -no_init
 TOP_KIT := flow/asap7.tcl flow/mee_top.cfg.tcl
 TOP_ENV := LEVEL=mee_top OUT_DIR=$(TOP_OUT) CHANNEL_DIR=$(CHANNEL_OUT)
 
@@ -66,22 +69,22 @@ $(TOP_OUT)/floorplan.inputs: $(PLACE_VIEWS) FORCE
 	$(MAKE) synth LEVEL=mee_top OUT=$(TOP_OUT)
 	$(call inputs,$(TOP_OUT)/synth.v $(PLACE_VIEWS) flow/top_floorplan.tcl $(TOP_KIT))
 $(TOP_OUT)/floorplan.odb: $(TOP_OUT)/floorplan.inputs
-	$(TOP_PLACE_ENV) $(TOP_OPENROAD) flow/top_floorplan.tcl > $(TOP_OUT)/floorplan.log 2>&1 || (tail -20 $(TOP_OUT)/floorplan.log; exit 1)
+	$(TOP_PLACE_ENV) $(TOP_STAGE_OPENROAD) flow/top_floorplan.tcl > $(TOP_OUT)/floorplan.log 2>&1 || (tail -20 $(TOP_OUT)/floorplan.log; exit 1)
 
 $(TOP_OUT)/scan.inputs: $(TOP_OUT)/floorplan.odb FORCE
 	$(call inputs,$(TOP_OUT)/floorplan.odb flow/scan_swap.tcl $(TOP_KIT))
 $(TOP_OUT)/scan.odb: $(TOP_OUT)/scan.inputs
-	$(TOP_ENV) $(TOP_OPENROAD) flow/scan_swap.tcl > $(TOP_OUT)/scan.log 2>&1 || (tail -20 $(TOP_OUT)/scan.log; exit 1)
+	$(TOP_ENV) $(TOP_STAGE_OPENROAD) flow/scan_swap.tcl > $(TOP_OUT)/scan.log 2>&1 || (tail -20 $(TOP_OUT)/scan.log; exit 1)
 
 $(TOP_OUT)/pdn.inputs: $(TOP_OUT)/scan.odb FORCE
 	$(call inputs,$(TOP_OUT)/scan.odb flow/top_pdn.tcl $(TOP_KIT))
 $(TOP_OUT)/pdn.odb: $(TOP_OUT)/pdn.inputs
-	$(TOP_ENV) $(TOP_OPENROAD) flow/top_pdn.tcl > $(TOP_OUT)/pdn.log 2>&1 || (tail -20 $(TOP_OUT)/pdn.log; exit 1)
+	$(TOP_ENV) $(TOP_STAGE_OPENROAD) flow/top_pdn.tcl > $(TOP_OUT)/pdn.log 2>&1 || (tail -20 $(TOP_OUT)/pdn.log; exit 1)
 
 $(TOP_OUT)/place.inputs: $(TOP_OUT)/pdn.odb FORCE
 	$(call inputs,$(TOP_OUT)/pdn.odb $(PLACE_VIEWS) flow/top_place.tcl flow/scan_stitch.tcl sdc/mee_top.func.sdc $(TOP_KIT))
 $(TOP_OUT)/place.odb: $(TOP_OUT)/place.inputs
-	$(TOP_PLACE_ENV) $(TOP_OPENROAD) flow/top_place.tcl > $(TOP_OUT)/place.log 2>&1 || (tail -20 $(TOP_OUT)/place.log; exit 1)
+	$(TOP_PLACE_ENV) $(TOP_STAGE_OPENROAD) flow/top_place.tcl > $(TOP_OUT)/place.log 2>&1 || (tail -20 $(TOP_OUT)/place.log; exit 1)
 
 # Clock tree, shift hold, routing and finishing
 TOP_ROUTE_KIT := flow/corners.tcl flow/mee_top.route.cfg.tcl $(TOP_KIT) $(foreach corner,SS FF,$(CHANNEL_OUT)/mee_channel_$(corner).lib)
@@ -89,14 +92,14 @@ TOP_ROUTE_KIT := flow/corners.tcl flow/mee_top.route.cfg.tcl $(TOP_KIT) $(foreac
 $(TOP_OUT)/cts.inputs: $(TOP_OUT)/place.odb $(CHANNEL_VIEWS) FORCE
 	$(call inputs,$(TOP_OUT)/place.odb flow/top_cts.tcl sdc/mee_top.func.sdc $(TOP_ROUTE_KIT))
 $(TOP_OUT)/cts.odb: $(TOP_OUT)/cts.inputs
-	$(TOP_ENV) $(TOP_OPENROAD) flow/top_cts.tcl > $(TOP_OUT)/cts.log 2>&1 || (tail -20 $(TOP_OUT)/cts.log; exit 1)
+	$(TOP_ENV) $(TOP_STAGE_OPENROAD) flow/top_cts.tcl > $(TOP_OUT)/cts.log 2>&1 || (tail -20 $(TOP_OUT)/cts.log; exit 1)
 
 # Shift hold is repaired at FF and then at SS, each corner in a session of its own
 $(TOP_OUT)/hold.inputs: $(TOP_OUT)/cts.odb FORCE
 	$(call inputs,$(TOP_OUT)/cts.odb flow/top_hold.tcl sdc/mee_top.shift.sdc $(TOP_ROUTE_KIT))
 $(TOP_OUT)/hold.odb: $(TOP_OUT)/hold.inputs
-	$(TOP_ENV) CORNER=FF $(TOP_OPENROAD) flow/top_hold.tcl > $(TOP_OUT)/hold_FF.log 2>&1 || (tail -20 $(TOP_OUT)/hold_FF.log; exit 1)
-	$(TOP_ENV) CORNER=SS $(TOP_OPENROAD) flow/top_hold.tcl > $(TOP_OUT)/hold.log 2>&1 || (tail -20 $(TOP_OUT)/hold.log; exit 1)
+	$(TOP_ENV) CORNER=FF $(TOP_STAGE_OPENROAD) flow/top_hold.tcl > $(TOP_OUT)/hold_FF.log 2>&1 || (tail -20 $(TOP_OUT)/hold_FF.log; exit 1)
+	$(TOP_ENV) CORNER=SS $(TOP_STAGE_OPENROAD) flow/top_hold.tcl > $(TOP_OUT)/hold.log 2>&1 || (tail -20 $(TOP_OUT)/hold.log; exit 1)
 
 $(TOP_OUT)/route.inputs: $(TOP_OUT)/hold.odb FORCE
 	$(call inputs,$(TOP_OUT)/hold.odb flow/top_route.tcl flow/top_route_parasitics.tcl scripts/merge_spef.py sdc/mee_top.func.sdc $(TOP_ROUTE_KIT))
