@@ -345,22 +345,22 @@ What is open
 The design is not signed off, and the sign-off's open items are listed
 with their figures in the project's pending list. In short:
 
-- The channel (runs 40 and 41, of the current RTL, the same layout) passes every sign-off check but
+- The channel (runs 40 to 42, of the current RTL, the same layout) passes every sign-off check but
   setup at SS, which it misses by 26.6 ps on 223 endpoints, worst from
   ``wr_valid`` into the counter cache, after three ECO rounds on its routed
   database. Its hold is +6.6 ps at FF, its power 69.62 mW and its drop 0.801%. The
   views in the table of checks above are still run 18's; ``make handoff``
-  has not been run on runs 40 and 41, since it writes both levels.
+  has not been run on runs 40 to 42, since it writes both levels.
 - No top of the current RTL has been finished. The last signed-off top
   (run 22, of the RTL before the mends of findings R35 to R38, which it
   therefore lacks) misses setup by 175.8 ps on the controller inputs into
   the channels and hold by 48.6 ps in func and 78.9 ps in shift, has 13
   pins over the slew limit, and drops 1.85% on VDD against its 1.4% share.
   On the current channel's final views the top's clock stage closes hold
-  (+14.8 ps at FF with 1,625 buffers in run 41) and its global route read
-  -73.2 ps of setup at SS in run 41 (-67.1 ps in runs 39 and 40, on the
-  event stages' and the controller's paths), which the routing stage does
-  not repair.
+  (+15.0 ps at FF with 1,800 buffers in run 42) and its global route read
+  -65.7 ps of setup at SS in run 42 (-73.2 ps in run 41 and -67.1 ps in
+  runs 39 and 40, on the event stages' and the controller's paths), which
+  the routing stage does not repair.
 - Flat timing of the top with its channels (run 22) reads -209.5 ps of setup
   at SS in func.
 - The top's Liberty has no shift arcs, and the ring ports have no hold check

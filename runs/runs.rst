@@ -449,3 +449,23 @@ tree, global routing or a GDS.
      -
      -
      - :doc:`29_run41`
+   * - 42
+     - channel
+     - ``make gds`` from an empty folder (the RTL of commit 95122d3, the flow of run 41), repeating run 41 at every stage read; sign-off SIGNOFF OPEN on setup at SS alone
+     - -1.4 (placement); -86.6 (routed); -23.4 (final, flow); -26.6 by sign-off (223 endpoints)
+     - -2.02 by sign-off
+     - +4.5 at FF (final, flow); +6.6 by sign-off
+     - 0
+     - 0 (sign-off's drc)
+     - 22,113 (57%)
+     - :doc:`30_run42`
+   * - 42, top
+     - top
+     - ``make top-gds`` at commit af0d924 (the top's stages through ``scripts/repeatable.sh``) on run 42's channel; detailed route in its second pass when its record was written
+     - +9.6 (placement); +5.1 (clock stage); -65.7 (global route, merged estimate)
+     -
+     - +15.0 at FF (clock stage, 1,800 buffers); shift +15.0 at FF (204 buffers); +10.2 at FF (global route, 73 buffers)
+     - 0
+     -
+     -
+     - :doc:`30_run42`
