@@ -113,7 +113,7 @@ models. The ASAP7 platform files are read where `$FLOW_HOME` puts them.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed`; 15 passed, 0 failed in 834 s (14 minutes) from a clean clone of commit 3410095 with an empty HOME on an otherwise idle machine (1,510 s at commit 2a98eb2 at low priority beside the top's detailed route at ten threads). The top's synthesis and early sign-off, started first, make the longest chain |
+| `bash .ci/run` | the test command: runs `make ci` and prints `N passed, N failed`; 15 passed, 0 failed in 834 s (14 minutes) from a clean clone of commit 3410095 with an empty HOME on an otherwise idle machine (15 passed, 0 failed in 1,167 s from a clean clone of commit e2a7cd5 with an empty HOME, at low priority beside the top's detailed route at ten threads). The top's synthesis and early sign-off, started first, make the longest chain |
 | `make ci` | model tests, four-state reset check, signoff's design, bench and coverage checks of both levels, the mutants of both levels, the channel through placement with its early sign-off, floorplan and scan-rule checks, the top's synthesis with its early sign-off, and the test-entry wipe bench `tests/unit/entry_wipe` |
 | `make place LEVEL=mee_channel` | the channel through synthesis, floorplan, scan swap, grid and placement with stitching |
 | `make gds LEVEL=mee_channel` | the channel on through clock tree, shift hold, routing, three ECO rounds on the routed database (two of timing repair with a route of the changed nets, one of threshold-voltage swaps with no wire changed), fill and GDS (run 37: about 1 h 45 min to the routing stage's detailed route, 3 h 0 min for that route, 1 h 50 min and 2 h 45 min for the two ECO routes; run 40: 57 min to the detailed route, 1 h 15 min for it, 4 h 16 min to GDS in all; run 41: 4 h 26 min; run 42: 54 min for the detailed route, 3 h 4 min to GDS) |
