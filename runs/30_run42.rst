@@ -135,11 +135,12 @@ four final views:
      - 42 slew buffers and 73 hold buffers; no setup repair; no overflow
        (752,000 um of global wire)
 
-Detailed route
-~~~~~~~~~~~~~~
+Detailed route, finishing and GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The detailed route started at 19:09 at ten threads, with only the
-channel's sign-off (four jobs) beside it:
+channel's sign-off (four jobs) beside it, and ended with no violations at
+21:10 (2 h 1 min, peak 23.1 GB):
 
 .. list-table::
    :header-rows: 1
@@ -151,14 +152,40 @@ channel's sign-off (four jobs) beside it:
      - 35 min (run 41: 42 min)
      - 13,349 (run 41: 13,706): eol keep-outs 3,894, metal spacing 3,347
        (1,940 on M4), rechecks 3,136, shorts 1,450, end-of-line 771, cut
-       spacing 751; peak 21.7 GB
+       spacing 751
    * - 1st
-     - running when this record was written
-     -
+     - 50 min
+     - 1,703 (run 41: 1,502)
+   * - 2nd
+     - 20 min
+     - 1,070 (run 41: 998)
+   * - 3rd
+     - 13 min
+     - 10
+   * - 4th to 7th
+     - 4 min
+     - 3, 1, 1, 0
 
-This record was written while the detailed route ran. The top has no
-routed database, GDS or sign-off in it. The same ``make top-gds`` command
-was left running, to be followed by ``signoff run signoff/mee_top.toml -D
-top=build/t42 -D channel=build/ch39 -j 8 --out build/signoff/t42``, ``make
-handoff-views`` and ``make handoff`` with the same variables, and ``make
-top-final-image``; none of their results is in this record.
+Finishing (``finish.log``, the flow's own reading on its extraction) and the
+GDS were written by 21:12:
+
+- setup at SS -56.9 ps (TNS -28.0 ns), hold at SS +10.7 ps;
+- setup at FF +164.5 ps, hold at FF -22.7 ps (TNS -0.98 ns): the detailed
+  route took hold at FF from the global route's +10.2 ps to -22.7 ps, and
+  the routing stage repairs nothing after it;
+- 322,738 um² of cells and macros, 76% of the core.
+
+``def2gds.py`` wrote the GDS with 243 cell layouts, the channel's own
+among them, and warned that the DEF's ``mee_channel`` had no LEF macro in
+its reader, which made a dummy one for it; the sign-off's layout checks
+read that GDS.
+
+Sign-off and hand-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mee_top.toml -D top=build/t42 -D channel=build/ch39
+-j 8 --out build/signoff/t42`` started at 21:12 and had not ended when this
+record was written, so this top has no sign-off verdict here. ``make -j3
+handoff-views CHANNEL_OUT=build/ch39 TOP_OUT=build/t42`` wrote both levels'
+views by 21:16; ``make handoff`` with the same variables, which reads them
+back, was running when this record was written.

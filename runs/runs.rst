@@ -461,11 +461,11 @@ tree, global routing or a GDS.
      - :doc:`30_run42`
    * - 42, top
      - top
-     - ``make top-gds`` at commit af0d924 (the top's stages through ``scripts/repeatable.sh``) on run 42's channel; detailed route in its second pass when its record was written
-     - +9.6 (placement); +5.1 (clock stage); -65.7 (global route, merged estimate)
+     - ``make top-gds`` at commit af0d924 (the top's stages through ``scripts/repeatable.sh``) on run 42's channel to GDS, detailed route with no violations; sign-off not ended when its record was written
+     - +9.6 (placement); +5.1 (clock stage); -65.7 (global route, merged estimate); -56.9 (final, flow)
      -
-     - +15.0 at FF (clock stage, 1,800 buffers); shift +15.0 at FF (204 buffers); +10.2 at FF (global route, 73 buffers)
+     - +15.0 at FF (clock stage, 1,800 buffers); shift +15.0 at FF (204 buffers); +10.2 at FF (global route, 73 buffers); -22.7 at FF (final, flow)
      - 0
-     -
-     -
+     - 0 (detailed route)
+     - 322,738 with macros (76%)
      - :doc:`30_run42`

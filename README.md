@@ -22,9 +22,14 @@ GDS, so their areas show only the wires that cross them.
 
 The top after detailed placement (run 42), drawn by `scripts/layout_image.py`
 (`make top-image`): the eight channels in a row over the south strip, whose
-centre holds the key unit, the ring head, the event log and the counters. No
-top has been routed to the end since run 22, so no picture of a routed top
-is given.
+centre holds the key unit, the ring head, the event log and the counters.
+
+![The top routed](doc/images/top_routed_run42.png)
+
+Run 42's top from its GDS, drawn by `scripts/gds_image.py`
+(`make top-final-image`) with the same colours as the channel's picture;
+at this scale the wiring fills the die and the picture shows little more
+than its outline.
 
 ## Status
 
@@ -44,29 +49,30 @@ its figure, each row keyed to the sign-off items that it names.
   the counter cache's `wb_data[95]`, pending. Hold is +6.6 ps at FF. The
   project's floorplan check reads a utilization of 0.573 against its
   window of 0.47 to 0.57.
-- `mee_top`: **no top of the current RTL has been finished.** Run 42's top,
-  built with the flow of commit af0d924 on run 42's channel, is placed on
-  the channel's clock-stage views (+9.6 ps of setup at SS), and its clock
-  stage is built on the final views: setup +5.1 ps at SS and hold +15.0 ps
-  at FF after 1,800 hold buffers, shift hold +15.0 ps at FF, and global
-  route -65.7 ps of setup at SS with hold +10.2 ps at FF and no overflow.
-  The top's routing stage repairs no setup. Its detailed route was in its
-  second pass when this was written (13,349 violations after the first);
-  the top has no routed database, no GDS and no sign-off. The last
-  finished top is run 22, built at commit 993268d on channel views of that
+- `mee_top`: run 42's top (`runs/30_run42.rst`), built by `make top-gds`
+  with the flow of commit af0d924 on run 42's channel, is routed with no
+  violations and written to GDS: placed on the channel's clock-stage views
+  (+9.6 ps of setup at SS), clock stage on its final views (+5.1 ps of
+  setup at SS, +15.0 ps of hold at FF after 1,800 hold buffers), global
+  route -65.7 ps at SS with no overflow, and on its final database the
+  flow reads setup -56.9 ps at SS and hold -22.7 ps at FF (the detailed
+  route took hold from +10.2 ps; the routing stage repairs neither setup
+  nor hold after it). **This top has no sign-off verdict yet**: its
+  `signoff run` had not ended when this was written. The last top with a
+  sign-off is run 22, built at commit 993268d on channel views of that
   time; it is of the RTL before commits 61e6d05 and 95122d3, so **all four
   defects of findings R35 to R38 are in that layout**. Its sign-off ended
-  SIGNOFF FAIL on rows that were pending then: setup -175.8 ps at SS on the
-  controller inputs, hold -48.6 ps, output hold -23.7 ps and shift hold
-  -78.9 ps, static IR 1.80% against 1.4%, a low tie cell's slew, two clock
-  pins' slew and clock spread.
+  SIGNOFF FAIL on rows that were pending then: setup -175.8 ps at SS on
+  the controller inputs, hold -48.6 ps, output hold -23.7 ps and shift
+  hold -78.9 ps, static IR 1.80% against 1.4%, a low tie cell's slew, two
+  clock pins' slew and clock spread.
 - The top's stages run through `scripts/repeatable.sh`, so that a stage
   repeats for the same command in the same folder (run 42: two placements
   from one database, the same byte for byte; with address randomization on,
   two had read +24.7 and -2.1 ps).
-- The hand-off views (`make handoff`) are written from both levels' final
-  databases; with no finished top of the current RTL, none of run 42 has
-  been written or read back.
+- The hand-off views (`make handoff`) of both levels were written from run
+  42's final databases; their read-back (`make handoff`) had not ended
+  when this was written.
 
 ## Targets and results
 
@@ -77,8 +83,8 @@ before commits 61e6d05 and 95122d3.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS (0.63 V, 100 C), 5% OCV, 30 ps | slack >= 0 | channel -26.6 ps on 223 of 24,073 endpoints, 2.018 ns in all (sign-off); top -175.8 ps on 3,774 of 13,377 (sign-off, run 22); run 42's top, on run 42's final channel views, -65.7 ps at global route (flow) | channel runs 40 (81a6e8b), 41 (60bf5d4) and 42 (af0d924); top run 22, 993268d; run 42's top, af0d924 |
-| hold at FF, 8 ps | slack >= 0 | channel +6.6 ps (sign-off); top -48.6 ps in func, output hold -23.7 ps, shift -73.4 ps (-78.9 ps at SS) (run 22); run 42's top +10.2 ps at global route, shift +15.0 ps after its hold stage (flow) | channel runs 40 to 42; top runs 22 and 42 |
+| setup at SS (0.63 V, 100 C), 5% OCV, 30 ps | slack >= 0 | channel -26.6 ps on 223 of 24,073 endpoints, 2.018 ns in all (sign-off); top -175.8 ps on 3,774 of 13,377 (sign-off, run 22); run 42's top, on run 42's final channel views, -65.7 ps at global route and -56.9 ps on its final database (flow), no sign-off yet | channel runs 40 (81a6e8b), 41 (60bf5d4) and 42 (af0d924); top run 22, 993268d; run 42's top, af0d924 |
+| hold at FF, 8 ps | slack >= 0 | channel +6.6 ps (sign-off); top -48.6 ps in func, output hold -23.7 ps, shift -73.4 ps (-78.9 ps at SS) (run 22); run 42's top +10.2 ps at global route and -22.7 ps on its final database, shift +15.0 ps after its hold stage (flow) | channel runs 40 to 42; top runs 22 and 42 |
 | throughput | 1 line per 25 cycles | 25 cycles a line for the mixed workload and 25.00 for a stream of counter-hit writes, counter-hit pads within 29 cycles (limit 32) | channel bench at commit 95122d3, and sign-off's bench check of runs 40 to 42 |
 | power and IR, functional peak | 1.0% in a channel, 1.4% at the top | channel 69.62 mW, static drop 0.801% on VSS and 0.581% on VDD (sign-off's ir check); top 1.85% on VDD, 1.48% on VSS by `make spread-ir` (sign-off's check 1.80% and 1.48%) | channel runs 40 to 42 (sign-off); top run 22 |
 | IR, worst shift window | same shares at 1.25 times the window's power | channel 0.193%; top 0.323% on VDD, 0.280% on VSS | runs 18 and 22 (`make shift-ir`), not run on runs 40 to 42 |
