@@ -185,7 +185,40 @@ Sign-off and hand-off
 
 ``signoff run signoff/mee_top.toml -D top=build/t42 -D channel=build/ch39
 -j 8 --out build/signoff/t42`` started at 21:12 and had not ended when this
-record was written, so this top has no sign-off verdict here. ``make -j3
-handoff-views CHANNEL_OUT=build/ch39 TOP_OUT=build/t42`` wrote both levels'
-views by 21:16; ``make handoff`` with the same variables, which reads them
-back, was running when this record was written.
+record was written (drc and the clock, routing and layout checks were still
+running). Of the checks that had ended:
+
+- lock, size, structure, design, placement, crossings, grid, macros,
+  bench, coverage, gatesim, parasitics, corners, rtl, equiv, mutants and
+  lvs passed;
+- slack FAIL, 46 of 59 items: setup -50.9 ps at SS in func (1,452 of
+  14,006 endpoints, worst the controller's ``wr_valid[7]`` into channel 7),
+  hold -22.7 ps at FF in func and capture (123 endpoints, event stage 0 into
+  the log's ``log_addr``) and -6.7 ps at TT (6), shift hold -33.6 ps at FF
+  (99) and -16.5 ps at TT (13), output hold in shift at the plaintext
+  outputs -14.1, -37.2 and -50.9 ps at SS, TT and FF (145, 532 and 863 of
+  5,132); the output hold in func at FF and the shift hold at SS that run
+  22 missed now pass, so their pending rows were removed, and the new
+  misses have rows of their own;
+- electrical OPEN: one pin, ``wire29790/A``, at 356 ps of slew against 320
+  ps in every mode and corner (run 22: 13 pins);
+- power stopped with "there is no file
+  build/signoff/mee_channel/report.json", since the top's configuration
+  reads the channel's sign-off report from that folder and the channel's
+  run had been given ``--out build/signoff/ch42``; ir stopped with it.
+  ``build/signoff/mee_channel`` was then made a link to that folder and
+  ``--only power,ir --out build/signoff/t42-power`` was started; its
+  result is not in this record.
+
+So this top's sign-off verdict is not known from this record; with slack
+failing it cannot be PASS.
+
+``make -j3 handoff-views CHANNEL_OUT=build/ch39 TOP_OUT=build/t42`` wrote
+both levels' views by 21:16, and ``make handoff`` with the same variables,
+which reads them back, ended with status 0 at 21:20. Its timing sessions
+report on the views, not against a target: the channel's at SS reads
+-5.8 ps at ``wr_valid`` in func and capture and hold +2.3 ps at FF; the
+top's at SS reads -263.3 ps at ``scan_out`` (132 pins), -17.2 ps at
+``ring_out_data`` and -10.1 ps at ``ring_out_valid`` in func, and the top's
+Liberty has no shift arcs, so every pin is untimed in shift, as the
+integration notes say.

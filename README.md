@@ -58,7 +58,12 @@ its figure, each row keyed to the sign-off items that it names.
   flow reads setup -56.9 ps at SS and hold -22.7 ps at FF (the detailed
   route took hold from +10.2 ps; the routing stage repairs neither setup
   nor hold after it). **This top has no sign-off verdict yet**: its
-  `signoff run` had not ended when this was written. The last top with a
+  `signoff run` had not ended when this was written, and of its checks
+  that had ended, slack fails (setup -50.9 ps at SS on 1,452 endpoints,
+  hold -22.7 ps at FF, shift hold -33.6 ps at FF, output hold in shift
+  -50.9 ps at FF, each in `signoff/pending`), electrical is open on one
+  pin's slew, and power and ir stopped for want of the channel's report
+  in `build/signoff/mee_channel`, so it cannot be SIGNOFF PASS. The last top with a
   sign-off is run 22, built at commit 993268d on channel views of that
   time; it is of the RTL before commits 61e6d05 and 95122d3, so **all four
   defects of findings R35 to R38 are in that layout**. Its sign-off ended
@@ -71,8 +76,8 @@ its figure, each row keyed to the sign-off items that it names.
   from one database, the same byte for byte; with address randomization on,
   two had read +24.7 and -2.1 ps).
 - The hand-off views (`make handoff`) of both levels were written from run
-  42's final databases; their read-back (`make handoff`) had not ended
-  when this was written.
+  42's final databases; their read-back (`make handoff`) ended with
+  status 0 (run 42's record gives its timing lines).
 
 ## Targets and results
 
