@@ -351,7 +351,10 @@ with their figures in the project's pending list. In short:
   database. Its hold is +6.6 ps at FF, its power 69.62 mW and its drop 0.801%. The
   views in the table of checks above are still run 18's; ``make handoff``
   has not been run on runs 40 to 42, since it writes both levels.
-- No top of the current RTL has been finished. The last signed-off top
+- Run 42's top, of the current RTL, is routed and written to GDS; its
+  sign-off had not ended when this was written, and its slack check fails
+  (setup -50.9 ps at SS on the controller inputs, hold -22.7 ps at FF,
+  shift hold -33.6 ps at FF, output hold in shift -50.9 ps at FF). The last signed-off top
   (run 22, of the RTL before the mends of findings R35 to R38, which it
   therefore lacks) misses setup by 175.8 ps on the controller inputs into
   the channels and hold by 48.6 ps in func and 78.9 ps in shift, has 13

@@ -164,8 +164,8 @@ port or pin changed:
 | 95122d3 | the write and read paths' room flags count the line taken in the same cycle; the write path releases its staged pads with the first beat; the ring head's core side follows a ring reset for one more `clk` edge; test entry loads zeros into every register and pad SRAM entry that can hold plaintext, a pad or a value made from `K` or `H`, and holds the core reset for 256 cycles instead of 32 | four defects reproduced in simulation (findings R35 to R38): a refused write could overwrite a waiting write's data, writes streamed at 26 cycles a line, a ring reset with `clk` stopped repeated the last node-0 write, and test entry left secrets where scan could read them |
 
 Each of the four mends has a bench case that fails on the RTL before it and
-passes after it (the record of run 39). The channels of runs 40 to 42 are of
-the current RTL; the layouts of runs 37 and 38 and the top of run 22 are of the
+passes after it (the record of run 39). The channels of runs 40 to 42 and the top
+of run 42 are of the current RTL; the layouts of runs 37 and 38 and the top of run 22 are of the
 RTL before the last change.
 
 ## Documents
