@@ -207,8 +207,10 @@ running). Of the checks that had ended:
   reads the channel's sign-off report from that folder and the channel's
   run had been given ``--out build/signoff/ch42``; ir stopped with it.
   ``build/signoff/mee_channel`` was then made a link to that folder and
-  ``--only power,ir --out build/signoff/t42-power`` was started; its
-  result is not in this record.
+  ``--only power,ir --out build/signoff/t42-power`` was started: power
+  passed there (5 of 5 items, each channel counted at its own run's 69.62
+  mW), and ir was still running when this record was written;
+- routing passed (6 of 6), after 1,721 s of the full run.
 
 So this top's sign-off verdict is not known from this record; with slack
 failing it cannot be PASS.
